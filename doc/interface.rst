@@ -151,7 +151,8 @@ edge at which it is sampled high.
      - Every core register returns to its reset value: the state machine goes
        to idle, the configuration and interrupt registers go to 0, the
        hysteresis state of every queue goes to 0, the table is invalidated,
-       and ``exp_valid`` is low. Rows and descriptors on the pins are ignored
+       and ``exp_valid`` is low from the cycle after the core reset becomes
+       active. Rows and descriptors on the pins are ignored
        in every cycle in which the core reset is active. The read data
        holding register of the AHB bridge keeps its value. SRAM contents are
        not cleared and never reach a port (see the frame).
@@ -345,7 +346,9 @@ Rows outside the mask are exported as zero.
 The window freezes at the edge at which the ``POST``-th kept sample after the
 trigger sample is closed, or at the closing of the trigger sample itself when
 ``POST`` is 0. From the next cycle the state is frozen, no row is written,
-and the frame is sent. The hysteresis bits keep following the rows.
+and the frame is sent. When the trigger sample is closed by a row that breaks
+it and this closing is also the freeze, that row is not written either, since
+the next slot holds the oldest exported sample. The hysteresis bits keep following the rows.
 
 Descriptors and the contributor table
 -------------------------------------
@@ -391,7 +394,9 @@ The flow log holds the first 512 counted descriptors of a window, each as
 the hash, the length and the cycle offset: the number of cycles from the
 first post-trigger cycle to cycle *d*\ +1, saturating at 262,143. So a
 descriptor of cycle *c*\ +4 has offset 0. Later counted descriptors only
-raise the dropped count. The first one sets ``IRQ_STATUS.log_overflow``.
+raise the dropped count. The first one sets ``IRQ_STATUS.log_overflow``. The
+log count and the dropped count take a descriptor of cycle *d* at edge
+*d*\ +2, so ``LOG_INFO`` shows it from cycle *d*\ +2.
 
 The frame
 ---------
@@ -512,7 +517,9 @@ Where requests meet
 * An arm and a trigger cannot meet, since an arm is taken only in idle or
   done.
 * A disarm in the same cycle as a trigger grant or a freeze: the disarm wins
-  and the state is idle from the next cycle. No frame is sent.
+  and the state is idle from the next cycle. No frame is sent. ``TRIG_INFO`` and
+  the trigger and frozen bits of ``IRQ_STATUS`` still record the grant or
+  freeze.
 * A configuration write and a row at the lookup stage in the same cycle: the
   row uses the old value.
 * An ``IRQ_STATUS`` clear and the event that sets the bit in the same cycle:

@@ -1,0 +1,140 @@
+MBD design review
+=================
+
+The plan was read against the requirements alone by readers who had no part
+in it, working concrete cases through the pipeline, the limits and the
+budgets. Each fault below was shown by a failing case and then fixed in the
+plan, and each has a test or a run that covers it. R1 to R10 come from the
+first reading, S1 to S3 from a second reading of the plan, and D1 onwards are
+faults that we found while writing the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - With ``DECIM`` 63 a queue crosses in a sweep that decimation drops. No
+       ring write happens, so the freeze pointer names a slot written up to
+       504 cycles away and the crossing is in no exported sample.
+     - Every sweep is written into the slot at the pointer, and the pointer
+       moves only after a kept sweep. The trigger forces its sweep to be kept
+       and restarts the decimation phase.
+     - Bench ``test=decimation``: a crossing at each sweep phase and row
+       position with ``DECIM`` 63; the trigger sample holds the row.
+   * - R2
+     - medium
+     - ``DECIM`` 63 with ``POST`` 0 froze at once on a skipped sweep, and
+       ``DECIM`` 0 with ``POST`` 0 mixed rows of two sweeps 128 samples
+       apart in the trigger slot.
+     - The ring freezes only at the end of a kept sweep. ``POST`` counts kept
+       samples after the trigger sample, and the header carries the trigger
+       row.
+     - Bench ``test=decimation``: ``DECIM`` 0 and 63 against ``POST`` 0 and
+       127, triggers in kept and skipped sweeps.
+   * - R3
+     - medium
+     - An arm landing on row 5 let rows 0 to 4 of the slot keep old
+       contents, yet the slot was exported.
+     - The window starts on the next row 0 at stage 4, and a slot is a sample
+       only once rows 0 to 7 are written in order.
+     - Bench ``test=arm_phase``: an arm at each row phase with idle cycles
+       and a row out of sequence; garbage written before the arm never
+       appears. Four-state run: no X on ``exp_data``.
+   * - R4
+     - high
+     - A core reset during a write's wait returned OKAY for a write that
+       never landed, and a core reset just after the acknowledge cleared the
+       read data before the fab side took it.
+     - The AHB state is reset by ``ahb_hresetn`` alone. The fab side sees
+       the core reset through its own synchronizer, ends a pending transfer
+       with ERROR and follows the acknowledge toggle meanwhile. The holding
+       register has no reset.
+     - Bench ``test=reset_core``: a core reset in every core and fab cycle
+       of a read and a write round trip; responses, read data and register
+       contents against the model.
+   * - R5
+     - high
+     - With a synchronizer on the AHB reset, a write in the first cycle after
+       the release was lost but answered OKAY.
+     - ``ahb_hresetn`` is the clk_fab synchronous reset as it stands, timed
+       as a north input.
+     - Bench ``test=reset_fab``: a write and then a read in the first cycle
+       after each release.
+   * - R6
+     - high
+     - Table entries behind their own clock gates never saw the reset and
+       were exported with random counts.
+     - Valid bits on the free-running clock with the reset, invalid entries
+       export as zero, gated registers carry no reset.
+     - Four-state simulation after reset; bench ``test=table``: a window
+       right after reset shows only entries made by descriptors.
+   * - R7
+     - medium
+     - With the skid buffer as the only credit, a ring read of four cycles
+       gave two beats every four cycles.
+     - A return FIFO with a credit of 8 ahead of the skid buffer.
+     - Workload run: ``FIGURE export_beats_per_kcycle``; bench
+       ``test=backpressure`` with random ``exp_ready``.
+   * - R8
+     - high
+     - A clock gate per table entry left gated branches that the tree did
+       not balance, and the SRAM hold offset on top of flop skew exceeded
+       80 ps.
+     - Gates for groups of eight entries, every branch balanced below the
+       taps, the window split as flops 35 ps, SRAMs 35 to 40 ps early and
+       5 ps margin.
+     - Clock report per sink class at SS and FF and the hold-buffer share,
+       both project scripts after the clock tree (not run yet).
+   * - R9
+     - medium
+     - The south strip was 68 to 78% full after growth, with 19 um under the
+       band in no region.
+     - The strip takes all 68 um below the band, export included, and each
+       region is sized for about 60%.
+     - Trial placement: density per region, recorded in runs/.
+   * - R10
+     - medium
+     - The sketch macros draw 10.7 W/mm\ :sup:`2` but the dense mesh covered
+       only the ring band.
+     - The dense mesh covers every macro, and the drop is read at each
+       macro's supply pins.
+     - Sign-off ``ir`` with the drop at each macro's supply pins (not run
+       yet).
+   * - S1
+     - medium
+     - The tree may land at 250 ps while the neighbours are built to 350 ps.
+       An ``exp_data`` flop then launches a new beat that reaches the pin
+       before the neighbour's capture edge, and the check against our own
+       mean arrival passes.
+     - The port registers' clock arrival is kept between 300 and 350 ps at
+       SS, and the port paths are timed again against a virtual clock with
+       the neighbours' latency.
+     - Project timing check after the clock tree (not built yet; in the
+       plan's clock section).
+   * - S2
+     - high
+     - A core reset alone cleared the core's request detector while the fab
+       toggle stayed 1, so the last write (an arm, say) was repeated on
+       release. A fab reset one cycle after a request let the core sample
+       address and data while they were being reset.
+     - Both edge detectors take the synchronized toggle at every edge and
+       carry no reset, and the toggles are reset only while each side sees
+       the other in reset. The request address, direction and data
+       registers carry no reset and change only when a transfer is taken.
+     - Bench ``test=reset_core`` and ``test=reset_fab``: a write followed by
+       a reset of each domain alone, with registers read back, and a fab
+       reset in each cycle of a write.
+   * - S3
+     - high
+     - A trigger on row 2 followed by a restarted sweep: one rule kept the
+       trigger sweep, the other counted the slot only after rows 0 to 7, so
+       the trigger row was overwritten for up to 64 sweeps.
+     - A broken trigger sweep is closed as the trigger sample. The header
+       carries its row mask, and rows outside the mask export as zero.
+     - Bench ``test=broken_sweep``.

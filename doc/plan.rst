@@ -1,0 +1,209 @@
+MBD design plan
+===============
+
+The microburst detector (MBD) sits beside the traffic manager of one packet
+pipe. Every cycle it takes one occupancy row of 16 queues and one packet
+descriptor. It keeps a rising and falling hysteresis bit for each of the 128
+egress queues, and when a queue first crosses its rising threshold after an
+arm, it keeps recording for a programmed number of samples, freezes a ring of
+up to 128 samples of all queues, and sends the ring, a table of the flows
+that filled the triggered queue and a log of that queue's descriptors to the
+telemetry DMA. The block is hardened flat in ASAP7 as one level, ``mbd``, at
+1.0 GHz at the SS corner (0.63 V, 100 C). What is seen at the ports and
+registers is specified in the MBD interface document. This page covers how
+the block is built.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``mbd_ingest``
+     - Registers the 260 input bits (stage 0) and carries the row down a
+       delay line to the ring.
+   * - ``mbd_lanes``, ``mbd_hysteresis``
+     - Sixteen compare lanes. Stage 1 reads each lane's profile from the
+       128 x 3-bit map, stage 2 its thresholds and trigger enable, stage 3
+       compares and updates the row's 16 hysteresis bits in the same cycle.
+   * - ``mbd_trigger``
+     - Stage 4: the arm state machine, the round-robin arbiter and the
+       freeze pointer, all updated at the same edge.
+   * - ``mbd_ring``
+     - The sample ring (16 single-port 256x64 macros), the sample pointer,
+       sweep tracking with the trigger row mask, decimation, and the read
+       channel to the export.
+   * - ``mbd_dsc``, ``mbd_sketch``
+     - Descriptor stages D0 to D4: queue match, four hash indices, the
+       read-add-write of four counters in two-port 128x64 macros with
+       forwarding.
+   * - ``mbd_topk``
+     - The contributor table in flops, updated in D5, with a three-stage
+       minimum tree for the replacement candidate.
+   * - ``mbd_flowlog``
+     - The first 512 counted descriptors of a window, in two 256x64 macros.
+   * - ``mbd_export``
+     - Issues the frame's reads under a credit of 8 into a return FIFO and a
+       two-entry skid buffer.
+   * - ``mbd_ahb``, ``mbd_regs``
+     - The AHB-Lite slave on ``clk_fab``, the toggle handshake into
+       ``clk_core``, and the register file in ``clk_core``.
+   * - wrappers
+     - ``mbd_sram_sp`` (fakeram_256x64), ``mbd_sram_tp``
+       (fakeregfile_128x64), ``mbd_clock_gate`` (ICGx1 with its test enable
+       on ``scan_en``) and ``mbd_sync`` (two flops).
+
+The row path is five stages deep. A row on the pins in cycle *c* is at stage
+*k* in cycle *c*\ +\ *k*, and its decision and its ring write both happen at
+edge *c*\ +5. That meets the 5-cycle decision limit with no stage to spare, so
+a stage added for timing anywhere in the row path must be taken out elsewhere
+in it. The last delay stage of the row data is the macro input register in
+the ring's slice channels, where it also serves as the repeater for the
+256-bit fan-out.
+
+The one loop in the row path is between consecutive rows: the write address
+of row *k*\ +1 is registered at the edge at which row *k* is decided, and it
+depends on that decision (a trigger on row 7 forces the sweep to be kept and
+moves the pointer). The pointer logic therefore works on the next state of
+the sweep tracker, and we keep the arbiter output off that path by using the
+OR of the eligible crossings, which already decides whether a trigger
+happens.
+
+The descriptor path is D0 (register), D1 (match and hash), D2 (read address
+and the forwarding compares, registered), D3 (half select, forwarding mux and
+the 32-bit add), D4 (write back with the half-word mask) and D5 (table
+update). D3 holds the macro clock-to-output (about 240 ps with the 10%
+derate), two 2:1 muxes and one adder, which leaves room at 1 ns. The counters
+are written four cycles after the descriptor is sampled, one cycle inside the
+5-cycle limit.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - derivation
+   * - ring
+     - 128 slots x 8 rows x 256 bits = 1,024 rows of 256 bits in 16 macros
+       of 256 x 64
+   * - window
+     - 128 samples x 8 cycles = 1,024 cycles (1.0 us) at ``DECIM`` 0, and
+       64 times that (65.5 us) at ``DECIM`` 63
+   * - sketch
+     - 4 rows x 256 counters x 32 bits = 4 macros of 128 words x 64 bits
+   * - counter range
+     - a window of 128 x 8 x 64 = 65,536 cycles at 16,383 bytes a cycle is
+       1.07 x 10\ :sup:`9`, below 2\ :sup:`32`
+   * - full frame
+     - 1 + 128 x 32 + 32 + 512 = 4,641 beats, 4.6 us at one beat a cycle
+   * - export credit
+     - a beat reaches the port 6 cycles after its issue and frees its credit
+       one cycle after its handshake, so 7 beats are in flight at full rate;
+       the credit of 8 covers that with one to spare
+   * - macro area
+     - 18 x 702.2 um\ :sup:`2` + 4 x 280.9 um\ :sup:`2` = 13,764 um\ :sup:`2`
+   * - core cycle
+     - 1,000 ps less 30 ps of uncertainty, 5% derate and a flop's
+       clock-to-output and setup leaves about 850 ps of logic and wire
+
+Clocks and resets
+-----------------
+
+``clk_core`` is one tree from its pin near the middle of the north edge,
+with a trunk on M7 down to the middle of the die and taps per region. Below
+the taps the tree builder balances every branch, gated ones included. The
+clock gates sit at group level (one for eight table entries, one for a group
+of configuration registers), so the tree sees a few dozen gates that it can
+balance. The ring macros' clock pins meet in four clusters at the middle of
+the ring band.
+
+Insertion must stay at most 350 ps to every flop and SRAM clock pin, with
+skew at most 80 ps over both together. Every SRAM input needs about 50 ps of
+hold, so the SRAM clock pins are scheduled early. We split the window as
+flops within 35 ps of each other, SRAM pins 35 to 40 ps ahead of the flop
+mean, and 5 ps of margin, at SS and FF. The rest of the hold margin comes
+from delay cells, and the hold buffers must stay under 10% of the
+standard-cell area.
+
+The neighbours on every edge are built to 350 ps of insertion. Our port
+registers are timed against their own mean arrival, so a tree that lands
+well below 350 ps would launch outputs early into a neighbour that captures
+late. The port registers' arrival must therefore lie between 300 and 350 ps
+at SS, and a project check will time the port paths again against a virtual
+clock with the neighbours' 350 ps (and its FF equivalent) once the tree is
+built.
+
+``clk_fab`` is a small tree in the north-west corner. In shift mode both
+clocks come from their pins at 100 MHz.
+
+The core reset is ``rst_core_n`` through two flops, and the fab side is reset
+directly by ``ahb_hresetn``, which AHB releases in step with ``clk_fab``.
+Each domain also synchronizes the other's reset pin, so it can tell that the
+other side is in reset. All registers use synchronous resets, because no
+ASAP7 scan flop has an asynchronous one. The table's data flops sit behind
+clock gates and carry no reset: each entry's valid bit is on the free-running
+clock, and an invalid entry reads as zero. The gated configuration registers
+do need their reset, so their gates' enables include it.
+
+Scan
+----
+
+Full scan replaces every flop except the synchronizer stages with SDFH.
+Its only output is QN, so each chain inverts at every stage. There are 16
+chains on ``clk_core``, stitched by location, and one on ``clk_fab``, through
+``scan_in[16:0]`` and ``scan_out[16:0]``. No chain mixes clocks, and none ends
+on a synchronizer. The clock gates' test enable is ``scan_en``, and with
+``test_mode`` high the internal resets come straight from the reset pins.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1, sized for 52% starting utilization of the
+synthesized area including the macros. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - region
+     - place
+     - contents
+   * - ring band
+     - north and east core edges, about 197 x 86 um
+     - two rows of eight ring macros around four 15 um slice channels; each
+       channel serves the four macros of one slice, so its 64 write bits and
+       four read words stay local
+   * - west column
+     - x 0 to 58 um, full height
+     - the occupancy input flops at the west pins, the lanes, hysteresis,
+       map and trigger; the AHB slave and registers in the north-west corner
+   * - south strip
+     - everything below the band, about 68 um high
+     - the descriptor flops at the south pins, the four sketch macros as two
+       facing pairs, the table, the two log macros as a facing pair, and the
+       export in the south-east corner with its pins on the east edge below
+       the band
+
+In each channel the left macro faces east and the right macro faces west, so
+both have their pins in the channel. North-row macros are R180 and MX and
+south-row macros MY and R0, which puts the four clock pins of every channel at
+the band's midline. The channels are 15 um wide because ASAP7 rows under
+14 um beside a macro get no taps. The read words are muxed to 64 bits inside
+each channel and merged on one AND-OR bus running east to the export.
+
+Power
+-----
+
+M1 and M2 follow the rows, M5 to M7 form the block mesh, and M8 and M9 straps
+bring power from the top, with the block's supply pins on M9. Signals use M1
+to M7. The densest loads are the sketch pairs (3 mW on 281 um\ :sup:`2` each,
+about 10.7 W/mm\ :sup:`2`) and the ring band (5 mW on 702 um\ :sup:`2` each), so
+the dense mesh covers every macro. The static drop must stay within 2% on
+each rail with every macro taken as active, and it is read at each macro's
+supply pins as well as for each rail.

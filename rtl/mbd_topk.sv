@@ -1,0 +1,188 @@
+// Top-contributor table, updated in D5 with the estimate of each counted descriptor.
+// A hit loads the estimate into its entry, a miss fills the lowest invalid entry, and with no
+// entry free it replaces the candidate when the estimate is larger. The candidate comes out of a
+// three-stage min tree over the keys, so it is exactly the table state of three cycles before.
+// Hash and count flops are clock gated by groups of eight entries and carry no reset, because the
+// valid bits on the free-running clock decide what the tree and the export read port see.
+module mbd_topk
+  import mbd_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         test_enable,
+
+  input  logic                         clear_valid,
+
+  input  logic                         estimate_valid,
+  input  logic [31:0]                  estimate_hash,
+  input  logic [31:0]                  estimate,
+
+  input  logic [TABLE_INDEX_WIDTH-1:0] table_rd_index,
+  output logic [63:0]                  table_rd_data
+);
+
+  localparam int GROUPS = (TOP_ENTRIES + 7) / 8;
+  localparam int LEVEL1 = (TOP_ENTRIES + 3) / 4;
+  localparam int LEVEL2 = (LEVEL1 + 3) / 4;
+
+  // Tree nodes carry {key, index}
+  localparam int NODE_WIDTH = 32 + TABLE_INDEX_WIDTH;
+
+  // Smaller key wins, the left one (lower index) on a tie
+  function automatic logic [NODE_WIDTH-1:0] smaller(input logic [NODE_WIDTH-1:0] left, input logic [NODE_WIDTH-1:0] right);
+    if (right[NODE_WIDTH-1:TABLE_INDEX_WIDTH] < left[NODE_WIDTH-1:TABLE_INDEX_WIDTH]) begin
+      return right;
+    end
+    return left;
+  endfunction
+
+  logic [TOP_ENTRIES-1:0] entry_valid;
+  logic [31:0]            entry_hash [TOP_ENTRIES];
+  logic [31:0]            entry_count [TOP_ENTRIES];
+
+  logic [TOP_ENTRIES-1:0] hit;
+  logic [TOP_ENTRIES-1:0] first_free;
+  logic                   all_valid;
+  logic                   replace;
+  logic [TOP_ENTRIES-1:0] load;
+  logic [8*GROUPS-1:0]    group_load;
+
+  logic [NODE_WIDTH-1:0]  tree_input [4*LEVEL1];
+  logic [NODE_WIDTH-1:0]  tree_level1 [LEVEL1];
+  logic [NODE_WIDTH-1:0]  tree_level1_padded [4*LEVEL2];
+  logic [NODE_WIDTH-1:0]  tree_level2 [LEVEL2];
+  logic [NODE_WIDTH-1:0]  tree_level2_padded [4];
+  logic [31:0]            candidate_key;
+  logic [TABLE_INDEX_WIDTH-1:0] candidate_index;
+
+  logic [TABLE_INDEX_WIDTH-1:0] read_index;
+  logic [TOP_ENTRIES-1:0]       read_select;
+  logic [63:0]                  read_word;
+
+  // D5 hit, free entry and replacement
+  always_comb begin
+    for (int i = 0; i < TOP_ENTRIES; i++) begin
+      hit[i] = entry_valid[i] && (entry_hash[i] == estimate_hash);
+    end
+  end
+
+  always_comb begin
+    all_valid = 1'b1;
+    for (int i = 0; i < TOP_ENTRIES; i++) begin
+      first_free[i] = all_valid && !entry_valid[i];
+      all_valid = all_valid && entry_valid[i];
+    end
+  end
+
+  assign replace = estimate > candidate_key;
+
+  always_comb begin
+    for (int i = 0; i < TOP_ENTRIES; i++) begin
+      load[i] = estimate_valid && (hit[i] || (!(|hit) && (first_free[i] || (all_valid && replace && candidate_index == TABLE_INDEX_WIDTH'(i)))));
+    end
+  end
+
+  // Valid bits on the free-running clock
+  always_ff @(posedge clk) begin
+    if (reset || clear_valid) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_valid | load;
+    end
+  end
+
+  // Gated entry data, one gate for eight entries
+  assign group_load = (8 * GROUPS)'(load);
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_clk;
+
+    mbd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (|group_load[8*group +: 8]),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar member = 0; member < 8 && 8 * group + member < TOP_ENTRIES; member++) begin : g_entry
+      localparam int ENTRY = 8 * group + member;
+      logic [31:0] hash_q;
+      logic [31:0] count_q;
+
+      always_ff @(posedge group_clk) begin
+        if (load[ENTRY]) begin
+          hash_q <= estimate_hash;
+          count_q <= estimate;
+        end
+      end
+
+      assign entry_hash[ENTRY] = hash_q;
+      assign entry_count[ENTRY] = count_q;
+    end
+  end
+
+  // Min tree keys, 0 for an invalid entry; padding nodes are all ones and lose every tie
+  for (genvar i = 0; i < 4 * LEVEL1; i++) begin : g_tree_input
+    if (i < TOP_ENTRIES) begin : g_entry
+      assign tree_input[i] = {entry_valid[i] ? entry_count[i] : 32'd0, TABLE_INDEX_WIDTH'(i)};
+    end else begin : g_padding
+      assign tree_input[i] = '1;
+    end
+  end
+
+  // Three stages of four to one
+  for (genvar i = 0; i < LEVEL1; i++) begin : g_tree_level1
+    always_ff @(posedge clk) begin
+      tree_level1[i] <= smaller(smaller(tree_input[4*i], tree_input[4*i+1]), smaller(tree_input[4*i+2], tree_input[4*i+3]));
+    end
+  end
+
+  for (genvar i = 0; i < 4 * LEVEL2; i++) begin : g_tree_level1_padded
+    if (i < LEVEL1) begin : g_node
+      assign tree_level1_padded[i] = tree_level1[i];
+    end else begin : g_padding
+      assign tree_level1_padded[i] = '1;
+    end
+  end
+
+  for (genvar i = 0; i < LEVEL2; i++) begin : g_tree_level2
+    always_ff @(posedge clk) begin
+      tree_level2[i] <= smaller(smaller(tree_level1_padded[4*i], tree_level1_padded[4*i+1]), smaller(tree_level1_padded[4*i+2], tree_level1_padded[4*i+3]));
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_tree_level2_padded
+    if (i < LEVEL2) begin : g_node
+      assign tree_level2_padded[i] = tree_level2[i];
+    end else begin : g_padding
+      assign tree_level2_padded[i] = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {candidate_key, candidate_index} <= smaller(smaller(tree_level2_padded[0], tree_level2_padded[1]), smaller(tree_level2_padded[2], tree_level2_padded[3]));
+  end
+
+  // Export read: index, then one-hot select, then AND-OR of the entries
+  always_ff @(posedge clk) begin
+    read_index <= table_rd_index;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TOP_ENTRIES; i++) begin
+      read_select[i] <= (read_index == TABLE_INDEX_WIDTH'(i));
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < TOP_ENTRIES; i++) begin
+      read_word = read_word | ({64{read_select[i] && entry_valid[i]}} & {entry_hash[i], entry_count[i]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_rd_data <= read_word;
+  end
+
+endmodule
