@@ -1,0 +1,1 @@
+# Clock tree of mbd (not yet part of the flow): clk_core trunk on M7 from its north pin to the die middle, SRAM clock pins 35 to 40 ps ahead of the flop mean, a small clk_fab tree in the north-west, then the SDC read again with ::clock_tree_built 1 ahead of timing repair

@@ -1,0 +1,1 @@
+# Engineering change rounds on the routed mbd database (not yet part of the flow)

@@ -1,0 +1,167 @@
+# mbd flow settings and helpers, shared by the hooks and scripts/check_floorplan.tcl
+namespace eval ::mbd {
+    variable reports build/mbd/reports
+
+    # Outline
+    variable utilization 0.52
+    variable aspect 1.6
+    variable margin 1.08
+
+    # Regions: ring band against the north and east core edges, the west column beside it, the south strip below it
+    variable channel 15.0
+    variable back_gap 1.08
+    variable mid_gap 2.16
+    variable halo_x 0.324
+    variable halo_y 1.08
+
+    # Ring band orientation by row and by side of the channel (pins face the channel)
+    variable ring_orient {north {left R180 right MX} south {left MY right R0}}
+
+    # Layers
+    variable top_signal_layer M7
+    variable supply_pin_layer M9
+    variable pin_layer_horizontal M4
+    variable pin_layer_vertical M5
+
+    variable ram_master fakeram_256x64
+    variable regfile_master fakeregfile_128x64
+    variable sync_pattern {(^|/)u_[^/]*sync[^/]*/[^/]+$}
+}
+
+proc ::mbd::block {} {
+    return [ord::get_db_block]
+}
+
+proc ::mbd::um {dbu} {
+    return [expr {double($dbu) / [[::mbd::block] getDbUnitsPerMicron]}]
+}
+
+proc ::mbd::dbu {um} {
+    return [expr {round($um * [[::mbd::block] getDbUnitsPerMicron])}]
+}
+
+# An instance's hierarchical name without the escapes that flattening leaves in the database
+proc ::mbd::name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Instances of a master, sorted by name
+proc ::mbd::instances_of {master} {
+    set found {}
+    foreach inst [[::mbd::block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [::mbd::name $inst] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Ring macros by group and slice, from the generate indices in their names
+proc ::mbd::ring_macros {} {
+    set ring {}
+    foreach inst [::mbd::instances_of $::mbd::ram_master] {
+        if {[regexp {g_group\[(\d+)\].*g_slice\[(\d+)\]} [::mbd::name $inst] -> group slice]} {
+            dict set ring $group $slice $inst
+        }
+    }
+    return $ring
+}
+
+proc ::mbd::log_macros {} {
+    set log {}
+    foreach inst [::mbd::instances_of $::mbd::ram_master] {
+        if {![regexp {g_group\[\d+\].*g_slice\[\d+\]} [::mbd::name $inst]]} {
+            lappend log $inst
+        }
+    }
+    return $log
+}
+
+proc ::mbd::is_sync {inst} {
+    return [regexp $::mbd::sync_pattern [::mbd::name $inst]]
+}
+
+proc ::mbd::is_flop {inst} {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+        return 0
+    }
+    return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+proc ::mbd::core_box {} {
+    set box [[::mbd::block] getCoreArea]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {::mbd::um $value}]
+}
+
+# Macro size and band size, 197 x 86 um for ASAP7's fakeram
+proc ::mbd::band_geometry {} {
+    set master [[ord::get_db] findMaster $::mbd::ram_master]
+    set width [::mbd::um [$master getWidth]]
+    set height [::mbd::um [$master getHeight]]
+    set band_width [expr {8 * $width + 4 * $::mbd::channel + 3 * $::mbd::back_gap}]
+    set band_height [expr {2 * $height + $::mbd::mid_gap}]
+    return [list $width $height $band_width $band_height]
+}
+
+proc ::mbd::fail {id message} {
+    utl::error FLW $id $message
+}
+
+# South strip: descriptor flops west of the sketch pairs, then table, log pair and export
+namespace eval ::mbd {
+    variable sketch_offset 22.0
+    variable log_gap 8.0
+}
+
+proc ::mbd::snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Stops the run on anything check_setup reports: unconstrained endpoints, unclocked registers,
+# ports without delays, loops
+proc ::mbd::require_constrained {stage} {
+    utl::teeStringBegin
+    check_setup -verbose
+    set log [utl::teeStringEnd]
+    if {[regexp {Warning: There (is|are) \d+} $log]} {
+        ::mbd::fail 920 "check_setup is not clean after $stage"
+    }
+}
+
+# The port that clocks a pin, through buffers, inverters and clock gates
+proc ::mbd::clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# West edge of the ring band, which is also the east edge of the west column
+proc ::mbd::band_west {} {
+    lassign [::mbd::core_box] x0 y0 x1 y1
+    lassign [::mbd::band_geometry] width height band_width band_height
+    return [expr {$x0 + [::mbd::snap [expr {$x1 - $band_width - $x0}] 0.054]}]
+}

@@ -1,0 +1,2 @@
+# Keep the clock gates that the RTL instantiates
+setattr -set keep 1 t:ICG*
