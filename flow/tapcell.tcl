@@ -1,9 +1,11 @@
 # Rows cut around the macros' halos, then end caps and taps every 25 um
 source flow/setup.tcl
 
+# A sliver of row between back-to-back macros holds only end caps, and no strap reaches its
+# rails, so rows under 5 um are removed before the caps go in
 set tap $::env(TAP_CELL_NAME)
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
-    -halo_width_x $::mbd::halo_x -halo_width_y $::mbd::halo_y
+    -halo_width_x $::mbd::halo_x -halo_width_y $::mbd::halo_y -row_min_width 5
 
 # Rows left without a tap
 set taps {}

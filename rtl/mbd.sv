@@ -116,6 +116,7 @@ module mbd
   logic [31:0]  count_hash;
   logic [13:0]  count_length;
   logic [31:0]  count_index;
+  logic [31:0]  lookup_hash;
   logic         estimate_valid;
   logic [31:0]  estimate_hash;
   logic [31:0]  estimate;
@@ -283,6 +284,7 @@ module mbd
     .count_index    (count_index),
     .clear_valid    (clear_valid),
     .clear_addr     (clear_addr),
+    .lookup_hash    (lookup_hash),
     .estimate_valid (estimate_valid),
     .estimate_hash  (estimate_hash),
     .estimate       (estimate)
@@ -293,6 +295,7 @@ module mbd
     .reset          (core_reset),
     .test_enable    (scan_en),
     .clear_valid    (clear_valid),
+    .lookup_hash    (lookup_hash),
     .estimate_valid (estimate_valid),
     .estimate_hash  (estimate_hash),
     .estimate       (estimate),

@@ -16,6 +16,7 @@ module mbd_sketch (
   input  logic        clear_valid,
   input  logic [6:0]  clear_addr,
 
+  output logic [31:0] lookup_hash,
   output logic        estimate_valid,
   output logic [31:0] estimate_hash,
   output logic [31:0] estimate
@@ -129,6 +130,9 @@ module mbd_sketch (
     length3 <= length2;
     hash4 <= hash3;
   end
+
+  // The table compares the hash one stage ahead of its update
+  assign lookup_hash = hash4;
 
   // D4 estimate
   assign minimum_low = (sum4[1] < sum4[0]) ? sum4[1] : sum4[0];

@@ -2,6 +2,8 @@
 // A hit loads the estimate into its entry, a miss fills the lowest invalid entry, and with no
 // entry free it replaces the candidate when the estimate is larger. The candidate comes out of a
 // three-stage min tree over the keys, so it is exactly the table state of three cycles before.
+// The hash is compared with the entries in D4, one cycle ahead, and the entry that the previous
+// descriptor loads at that same edge is corrected in D5 by a compare with its hash.
 // Hash and count flops are clock gated by groups of eight entries and carry no reset, because the
 // valid bits on the free-running clock decide what the tree and the export read port see.
 module mbd_topk
@@ -13,6 +15,7 @@ module mbd_topk
 
   input  logic                         clear_valid,
 
+  input  logic [31:0]                  lookup_hash,
   input  logic                         estimate_valid,
   input  logic [31:0]                  estimate_hash,
   input  logic [31:0]                  estimate,
@@ -40,6 +43,9 @@ module mbd_topk
   logic [31:0]            entry_hash [TOP_ENTRIES];
   logic [31:0]            entry_count [TOP_ENTRIES];
 
+  logic [TOP_ENTRIES-1:0] early_hit;
+  logic                   previous_hit;
+  logic [TOP_ENTRIES-1:0] previous_load;
   logic [TOP_ENTRIES-1:0] hit;
   logic [TOP_ENTRIES-1:0] first_free;
   logic                   all_valid;
@@ -59,10 +65,25 @@ module mbd_topk
   logic [TOP_ENTRIES-1:0]       read_select;
   logic [63:0]                  read_word;
 
+  // D4 compare against the table as it stands, and against the hash loaded at the same edge
+  always_ff @(posedge clk) begin
+    if (reset || clear_valid) begin
+      early_hit <= '0;
+      previous_hit <= 1'b0;
+      previous_load <= '0;
+    end else begin
+      for (int i = 0; i < TOP_ENTRIES; i++) begin
+        early_hit[i] <= entry_valid[i] && (entry_hash[i] == lookup_hash);
+      end
+      previous_hit <= estimate_valid && (estimate_hash == lookup_hash);
+      previous_load <= load;
+    end
+  end
+
   // D5 hit, free entry and replacement
   always_comb begin
     for (int i = 0; i < TOP_ENTRIES; i++) begin
-      hit[i] = entry_valid[i] && (entry_hash[i] == estimate_hash);
+      hit[i] = previous_load[i] ? previous_hit : early_hit[i];
     end
   end
 
