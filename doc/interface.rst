@@ -264,8 +264,8 @@ to ``CTRL.ARM`` in state idle or done starts an arm. Writing 1 to
 Every other combination has no effect, so a write with both bits set does
 exactly one of them or nothing. A frame that has started is always finished.
 Each ``IRQ_STATUS`` bit is set at the edge of its event: trigger at the
-grant edge, frozen at the freeze edge, export done at the edge that ends the
-last handshake, and log overflow at edge *d*\ +2 for the first dropped
+grant edge, frozen at the freeze edge, export done at the edge after the one that
+ends the last handshake, and log overflow at edge *d*\ +2 for the first dropped
 descriptor of cycle *d*. A bit that is set by its event at the edge at which a
 write clears it stays set.
 
@@ -469,8 +469,9 @@ yet taken by a handshake before cycle *i*. A handshake is a cycle with
 max(*i*\ :sub:`n` + 6, *h*\ :sub:`n-1` + 1), where *h*\ :sub:`n-1` is the
 handshake cycle of beat *n*\ -1, and stays there until its own handshake.
 ``exp_valid`` is low in every other cycle. So with ``exp_ready`` held high,
-the frame runs at one beat per cycle. After the handshake of the last beat
-the state is done and ``IRQ_STATUS.export_done`` is set.
+the frame runs at one beat per cycle. At the edge after the one that ends the
+last handshake, the state becomes done and ``IRQ_STATUS.export_done`` is
+set.
 
 AHB-Lite slave
 --------------

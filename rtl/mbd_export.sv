@@ -295,7 +295,15 @@ module mbd_export
   logic        output_free;
 
   assign output_free = !exp_valid || exp_ready;
-  assign ev_done = exp_valid && exp_ready && exp_last;
+
+  // The last handshake is registered before it reaches the state, so exp_ready drives no far logic
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_done <= 1'b0;
+    end else begin
+      ev_done <= exp_valid && exp_ready && exp_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -2,7 +2,7 @@
 package mbd_pkg;
 
   // Top-contributor table, sized from the synthesized cell count
-  parameter int TOP_ENTRIES = 36;
+  parameter int TOP_ENTRIES = 32;
   parameter int TABLE_INDEX_WIDTH = 6;
 
   // Row path

@@ -39,6 +39,43 @@ module mbd_topk
     return left;
   endfunction
 
+  // Smallest of four in one compare level: all six pairs side by side, then a one-hot pick.
+  // The first stage starts from the gated entry flops, where two compares in a row missed 1 ns.
+  function automatic logic [NODE_WIDTH-1:0] smallest(input logic [NODE_WIDTH-1:0] node [4]);
+    logic [31:0]           key [4];
+    logic                  below_01;
+    logic                  below_02;
+    logic                  below_03;
+    logic                  below_12;
+    logic                  below_13;
+    logic                  below_23;
+    logic [3:0]            wins;
+    logic [NODE_WIDTH-1:0] result;
+
+    for (int i = 0; i < 4; i++) begin
+      key[i] = node[i][NODE_WIDTH-1:TABLE_INDEX_WIDTH];
+    end
+
+    // below_ij: node j is strictly smaller than node i
+    below_01 = key[1] < key[0];
+    below_02 = key[2] < key[0];
+    below_03 = key[3] < key[0];
+    below_12 = key[2] < key[1];
+    below_13 = key[3] < key[1];
+    below_23 = key[3] < key[2];
+
+    wins[0] = !below_01 && !below_02 && !below_03;
+    wins[1] = below_01 && !below_12 && !below_13;
+    wins[2] = below_02 && below_12 && !below_23;
+    wins[3] = below_03 && below_13 && below_23;
+
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      result = result | ({NODE_WIDTH{wins[i]}} & node[i]);
+    end
+    return result;
+  endfunction
+
   logic [TOP_ENTRIES-1:0] entry_valid;
   logic [31:0]            entry_hash [TOP_ENTRIES];
   logic [31:0]            entry_count [TOP_ENTRIES];
@@ -154,7 +191,7 @@ module mbd_topk
   // Three stages of four to one
   for (genvar i = 0; i < LEVEL1; i++) begin : g_tree_level1
     always_ff @(posedge clk) begin
-      tree_level1[i] <= smaller(smaller(tree_input[4*i], tree_input[4*i+1]), smaller(tree_input[4*i+2], tree_input[4*i+3]));
+      tree_level1[i] <= smallest(tree_input[4*i +: 4]);
     end
   end
 

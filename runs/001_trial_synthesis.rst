@@ -55,4 +55,28 @@ earlier added about 1,250 cells. We synthesized again:
      - 50,777
      - 6,347.1
 
-So ``TOP_ENTRIES`` is 36 in ``mbd_pkg``, 104 cells below 50,000.
+So ``TOP_ENTRIES`` went to 36, 104 cells below 50,000.
+
+The placement at 36 entries then missed by 81 ps on the first stage of the
+candidate's minimum tree, which held two 32-bit compares in a row. That stage
+now compares all six pairs of its four inputs side by side. Each 32-bit
+comparator maps to over a hundred cells without ABC, so an entry now costs
+about 1,000 cells, and we synthesized once more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TOP_ENTRIES``
+     - standard cells
+   * - 32
+     - 49,904
+   * - 33
+     - 50,694
+   * - 34
+     - 51,829
+   * - 35
+     - 52,298
+   * - 36
+     - 53,315
+
+``TOP_ENTRIES`` is therefore 32, the planned size, 96 cells below 50,000.

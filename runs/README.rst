@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS for setup and with
+ideal clocks before the clock tree. Records of each run are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 001
+     - 32 to 40 entries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,862 to 6,418
+     - 001_trial_synthesis.rst
+   * - 002a
+     - 37 entries, D5 hash compare
+     - placement
+     - -102.5
+     - -111.7
+     - -13.5
+     - not run
+     - not run
+     - 6,691
+     - 002_trial_placement.rst
+   * - 002b
+     - 36 entries, D4 compare
+     - placement
+     - -81.2
+     - -12.1
+     - -13.0
+     - not run
+     - not run
+     - not recorded
+     - 002_trial_placement.rst
+   * - 002c
+     - 36 entries, one-level minimum
+     - placement
+     - -44.0
+     - -0.3
+     - -15.5
+     - not run
+     - not run
+     - 7,275
+     - 002_trial_placement.rst
+   * - 003
+     - 32 entries, registered frame end
+     - placement
+     - -73.2 (+1.0 after setup repair)
+     - -23.3
+     - -14.0
+     - not run
+     - not run
+     - 6,857
+     - 002_trial_placement.rst
