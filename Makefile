@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc $(wildcard constraints/*.sdc) fl
 	flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/place_report.tcl
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad check-flow-guards
+.PHONY: synth floorplan place cts grt route final early check-floorplan check-floorplan-bad check-flow-guards
 
 synth:
 	@flow/stage.sh synth $(RESULTS)/1_synth.odb "" "$(SETTINGS)" $(SYNTH_INPUTS) -- \
@@ -36,6 +36,30 @@ floorplan: synth
 place: floorplan
 	@flow/stage.sh place $(WORK)/placed.odb floorplan "$(SETTINGS)" $(PLACE_INPUTS) -- \
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-place && cp $(RESULTS)/3_place.odb $(WORK)/placed.odb'
+
+CTS_INPUTS = flow/config_cts.mk flow/setup.tcl flow/flow.sdc $(wildcard constraints/*.sdc) flow/clock.tcl \
+	flow/clock_targets.tcl flow/clock_sram.tcl flow/cts_repair.tcl flow/cell_shares.tcl
+GRT_INPUTS = flow/config_route.mk flow/setup.tcl flow/route_report.tcl flow/cell_shares.tcl
+ROUTE_INPUTS = flow/config_route.mk
+FINAL_INPUTS = flow/config_route.mk flow/setup.tcl flow/final_setup.tcl flow/final_report.tcl flow/cell_shares.tcl
+
+cts: place
+	@flow/stage.sh cts $(RESULTS)/4_cts.odb place "$(SETTINGS)" $(CTS_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-cts'
+
+grt: cts
+	@flow/stage.sh grt $(RESULTS)/5_1_grt.odb cts "$(SETTINGS)" $(GRT_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_1_grt'
+
+# Detailed routing and fill cells
+route: grt
+	@flow/stage.sh route $(RESULTS)/5_route.odb grt "$(SETTINGS)" $(ROUTE_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
+# Final database, extraction and report, then the GDS with the platform's layer map
+final: route
+	@flow/stage.sh final $(RESULTS)/6_final.gds route "$(SETTINGS)" $(FINAL_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS) do-gds'
 
 PLACED := $(WORK)/placed.odb
 CHECK := openroad -no_init -exit scripts/check_floorplan.tcl
@@ -63,3 +87,66 @@ check-flow-guards: place
 		grep -q "$$expect" $$log || { echo "$$case: stopped without $$expect, see $$log" >&2; exit 1; }; \
 		echo "$$case: stopped with $$expect"; \
 	done
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Checks of the final layout, each with a bad case that it must reject
+FINAL_DB := $(RESULTS)/6_final.odb
+REPORTS := $(WORK)/reports
+
+.PHONY: signoff signoff-run clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad \
+	check-final-floorplan
+
+signoff-run: final
+	signoff run signoff/mbd.toml -j 8
+
+clock-report: final
+	scripts/clock_report
+
+clock-report-bad: final
+	@if scripts/clock_report --patch tests/cases/late_clock_pin.tcl --report $(REPORTS)/clock_report_bad.txt \
+		> $(REPORTS)/clock_report_bad.log 2>&1; then echo "clock-report-bad: a late clock pin passed" >&2; exit 1; fi
+	@grep "MISS SS func clk_core: insertion" $(REPORTS)/clock_report_bad.txt
+	@echo "clock-report-bad: failed as expected"
+
+hold-buffers: final
+	scripts/hold_buffers
+
+hold-buffers-bad: final
+	@if scripts/hold_buffers $(FINAL_DB) tests/cases/heavy_hold_repair.tcl > $(REPORTS)/hold_buffers_bad.log 2>&1; then \
+		echo "hold-buffers-bad: 12% of hold buffers passed" >&2; exit 1; fi
+	@grep "MISS hold" $(REPORTS)/hold_buffers_bad.log
+	@echo "hold-buffers-bad: failed as expected"
+
+vt-share: final
+	scripts/vt_share
+
+vt-share-bad: final
+	@if scripts/vt_share $(FINAL_DB) tests/cases/slvt_heavy.tcl > $(REPORTS)/vt_share_bad.log 2>&1; then \
+		echo "vt-share-bad: 30% of SLVT passed" >&2; exit 1; fi
+	@grep "MISS slvt" $(REPORTS)/vt_share_bad.log
+	@echo "vt-share-bad: failed as expected"
+
+check-final-floorplan: final
+	MBD_CHECK_DB=$(FINAL_DB) $(CHECK)
+
+# The whole sign-off run and every project check, each run to its end; scan-sim and reset-sim join once they exist
+SIGNOFF_STEPS := signoff-run check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
+	vt-share vt-share-bad
+OPTIONAL_STEPS := scan-sim reset-sim
+
+signoff: final
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS) $(OPTIONAL_STEPS); do \
+		if echo "$(OPTIONAL_STEPS)" | grep -qw $$step; then \
+			$(MAKE) --no-print-directory -q $$step > /dev/null 2>&1; \
+			if [ $$? -eq 2 ]; then echo "== $$step: no such target, not run"; continue; fi; \
+		fi; \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "signoff: every step passed"

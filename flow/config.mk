@@ -49,3 +49,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(MBD_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MBD_FLOW)/place_report.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing live in files of their own, which only those stages hash
+include $(MBD_FLOW)/config_cts.mk
+include $(MBD_FLOW)/config_route.mk

@@ -17,6 +17,8 @@ proc bus {name width} {
 # Spreads pins evenly from start to end (um) along one edge, on the layer's track grid
 proc place_row {pins edge start end} {
     set layer [expr {$edge in {west east} ? $::mbd::pin_layer_horizontal : $::mbd::pin_layer_vertical}]
+    # A pin is one track wide and runs along its layer's direction, or the router finds no access to it
+    set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
     set die [[::mbd::block] getDieArea]
     set step [expr {($end - $start) / max([llength $pins], 1)}]
     set position [expr {$start + $step / 2.0}]
@@ -28,7 +30,7 @@ proc place_row {pins edge start end} {
             south { set location [list $track 0] }
             north { set location [list $track [::mbd::um [$die yMax]]] }
         }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set position [expr {$position + $step}]
     }
 }

@@ -1,0 +1,99 @@
+# MBD: microburst detector
+
+The microburst detector watches the 128 egress queues of one packet pipe of a
+visibility switch. It takes one occupancy row of 16 queues and one packet
+descriptor every cycle, keeps a rising and falling hysteresis bit for every
+queue, and on the first rising crossing after an arm it freezes a ring of up to
+128 samples of all queues, counts the flows that fed the triggered queue in a
+count sketch and a top-contributor table, logs the queue's descriptors, and
+streams all of it to the telemetry DMA. Control is an AHB-Lite slave on the
+fabric clock. The block is hardened flat in ASAP7 at 1.0 GHz at the SS corner
+(0.63 V, 100 C), with 22 SRAM macros.
+
+![Placed layout](doc/layout.png)
+
+The picture is the placed database of run 003 at commit 492922a, drawn by
+`scripts/layout_picture.py`: the ring band of 16 macros in
+the north-east with its four slice channels, the west column, and the south
+strip with the sketch and log macro pairs.
+
+## Targets and results
+
+Figures come from commit 492922a: synthesis and placement of run 003
+(`runs/002_trial_placement.rst`), and the bench of the sign-off command's
+`--only lock,design,bench` run on the same RTL. Nothing here has been routed,
+so every target that needs a clock tree or a layout is still open.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| standard cells | about 50,000 | 50,190 synthesized | run 003 |
+| SRAM macros | 22 | 22 (18 fakeram_256x64, 4 fakeregfile_128x64) | run 003 |
+| `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 | run 001 |
+| setup at SS, clk_core 1.0 ns | >= 0 at sign-off; -50 ps at placement | -73.2 ps placed before repair, +1.0 ps after a setup repair | run 003 |
+| hold at SS and FF | >= 0 | not yet timed with a clock tree | |
+| row and descriptor throughput | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, workload run |
+| export throughput | near 1,000 beats per 1,000 cycles | 1,000 | bench, workload run |
+| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles, checked at the ports | bench, workload run |
+| outline | 1.6:1 at 52% starting utilization | 250.51 x 156.06 um die (1.605:1), 52% of the synthesized area, 54.0% placed | run 003 |
+| SLVT share | at most 25% of cells | 0% | run 003 |
+| clock insertion and skew | 350 ps and 80 ps | not built | |
+| hold-buffer area | under 10% of cell area | not built | |
+| static IR drop | 2% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+
+## Status
+
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and the
+review table (`doc/design_review.rst`), the full-size RTL, the reference
+model and the testbench, the constraints by mode, and the flow through
+placement on the planned floorplan with scan flops swapped and stitched into
+17 chains. `TOP_ENTRIES` is set from the counted cells.
+
+Open:
+
+- Placed setup slack before repair is -73.2 ps, 23 ps past the -50 ps aim.
+  The worst paths start at drive-1 scan flops on long wires, and a setup
+  repair on the same database clears them.
+- The clock tree, routing, GDS and the whole sign-off run have not been run
+  on this RTL, so none of the layout, timing, power or deck checks is
+  signed off. The design is not signed off.
+- The project's own scripts for scan shift through every chain, the
+  four-state reset simulation, clock insertion and skew per sink class,
+  hold-buffer area and SLVT share on the final layout are not all in place.
+- Coverage has not been measured, and the RTL is not frozen.
+- The bench runs and mutant results that fail are listed in
+  `signoff/pending`.
+
+`signoff/pending` lists every open sign-off item with its figure.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks beside the flow through placement, the early sign-off and the floorplan checks |
+| `make synth`, `make floorplan`, `make place` | the flow by stage, into `build/mbd/` |
+| `make early` | `signoff run signoff/mbd.toml --early` on the placed database |
+| `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make signoff` | the whole flow to GDS, then the whole sign-off run and the project's own scripts |
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it counts as signed off. It also needs
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
+with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
+`build/` is where every result goes; nothing in it is committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the interface specification, the design plan and the review table |
+| `rtl/` | the synthesizable SystemVerilog, one module per file |
+| `model/` | the reference model and the behavioural models of the two SRAM macros |
+| `tb/` | the self-checking testbench and its runs |
+| `constraints/` | the SDC by mode (`func`, `shift`) and the flow's own |
+| `flow/` | the flow: ORFS settings and our hook scripts by stage |
+| `scripts/` | the project's own checks and the CI script |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `runs/` | the run table and a record of each run that decided something |
+| `tests/cases/` | the bad inputs that the project's checks must reject |
