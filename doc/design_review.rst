@@ -138,3 +138,31 @@ faults that we found while writing the specification and the RTL.
      - A broken trigger sweep is closed as the trigger sample. The header
        carries its row mask, and rows outside the mask export as zero.
      - Bench ``test=broken_sweep``.
+   * - D1
+     - high
+     - With the request and acknowledge toggles reset by their own domain
+       alone, a fab reset changes the toggle while the core may see that
+       change a cycle before it sees the reset, since the two synchronizers
+       can resolve a cycle apart, and a request is performed that nobody
+       sent. With no reset at all, the toggles are unknown after power-up.
+     - The toggles are reset only while each side sees the other in reset,
+       which power-up always gives, and the detectors carry no reset.
+     - Bench ``test=reset_both`` and ``test=reset_ahb``; the four-state
+       reset simulation (not written yet).
+   * - D2
+     - medium
+     - The end of the frame took ``exp_ready`` from the east pin straight
+       to the trigger state in the west column, 44 ps short at placement.
+     - The export registers the last handshake, and the state becomes done
+       one edge later.
+     - Every bench run compares the state through ``STATUS`` and ``irq``;
+       placement run 003.
+   * - D3
+     - medium
+     - With ``POST`` 0, a row that breaks the trigger sweep closes the
+       trigger sample and freezes the ring at once. Writing that row into
+       the next slot would overwrite the oldest exported sample when 128
+       samples are valid.
+     - The row is not written, and the interface document says so.
+     - Not yet in the bench (``test=broken_sweep`` uses ``POST`` 1 and 2);
+       listed as open.

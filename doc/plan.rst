@@ -42,7 +42,9 @@ Units and pipeline
        forwarding.
    * - ``mbd_topk``
      - The contributor table in flops, updated in D5, with a three-stage
-       minimum tree for the replacement candidate.
+       minimum tree for the replacement candidate. The hash is compared with
+       the entries in D4, and the entry that the previous descriptor loads
+       at the same edge is corrected in D5 by one compare.
    * - ``mbd_flowlog``
      - The first 512 counted descriptors of a window, in two 256x64 macros.
    * - ``mbd_export``
@@ -79,6 +81,16 @@ update). D3 holds the macro clock-to-output (about 240 ps with the 10%
 derate), two 2:1 muxes and one adder, which leaves room at 1 ns. The counters
 are written four cycles after the descriptor is sampled, one cycle inside the
 5-cycle limit.
+
+The table's D5 cycle holds only the hit, the free-entry search and the load
+enables. Its 32 hash compares run in D4 against the table as it stands, and
+the one entry that the previous descriptor loads at the same edge is
+corrected by comparing the two descriptors' hashes. The first stage of the
+candidate's minimum tree compares all six pairs of its four inputs side by
+side, because two compares in a row from a gated count flop did not fit in
+1 ns at placement. Each 32-bit comparator is over a hundred cells, so an
+entry costs about 1,000 cells, and 32 entries bring the block to 50,190
+cells.
 
 Sizes and margins
 -----------------

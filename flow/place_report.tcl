@@ -8,6 +8,16 @@ foreach net {VDD VSS} {
 }
 ::mbd::require_constrained "placement"
 
+# Setup repair ahead of the tree. The worst paths here start at drive-1 scan flops on long wires,
+# which only resizing mends, so the slack before repair is kept for the record.
+file mkdir $::mbd::reports
+report_worst_slack -max -digits 1 > $::mbd::reports/place_timing_before_repair.rpt
+report_tns -digits 1 >> $::mbd::reports/place_timing_before_repair.rpt
+repair_timing -setup -skip_pin_swap
+detailed_placement
+utl::info FLW 960 "Placement violations after setup repair [check_placement -verbose]."
+estimate_parasitics -placement
+
 # Setup at SS, hold at FF, before the clock tree
 file mkdir $::mbd::reports
 set timing $::mbd::reports/place_timing.rpt

@@ -6,7 +6,7 @@ placement, scan swap and stitching) at 6 threads in a build folder of its own,
 and read ``place_timing.rpt``, ``place_worst10.rpt`` and
 ``place_density.rpt``. Timing is at SS with ideal clocks, scan flops, clock
 gates, 5% derates, the 10% SRAM derate and the specification's uncertainty.
-No timing repair runs in the placement stage.
+Until run 004, no timing repair ran in the placement stage.
 
 Table hash compare (37 entries)
 -------------------------------
@@ -112,3 +112,41 @@ next step for the floorplan.
 
 Not checked in these runs: hold with a built clock tree, routing, and the
 shift mode.
+
+Setup repair in the placement stage (run 004)
+---------------------------------------------
+
+Since the remaining misses were drive strength, the placement stage now runs
+``repair_timing -setup`` and a detailed placement after it, and keeps the
+slack from before the repair in ``place_timing_before_repair.rpt``. The same
+RTL as run 003, with the flow's pins now one track wide along their layer
+(for router access), placed differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 003
+     - run 004
+   * - worst setup slack before repair
+     - -73.2 ps
+     - -8.4 ps (TNS -0.11 ns)
+   * - worst setup slack after the stage
+     - not repaired
+     - +2.7 ps (2 cells changed threshold voltage)
+   * - worst hold slack, ideal clocks
+     - -14.0 ps
+     - -14.5 ps
+   * - utilization
+     - 54.0%
+     - 53.9% (cells 6,853 um2)
+   * - densest 10 um bin (west, band, south)
+     - 59.4%, 58.3%, 62.4%
+     - 61.7%, 58.6%, 64.5%
+
+The two runs differ by 65 ps before repair on the same RTL, which shows how
+much of the earlier miss was placement of a few drive-1 flops rather than
+logic depth. The worst paths after the repair run from ``scan_en``, which the
+flow's constraints leave free so that shift paths get hold repair, to the
+export's output registers (+2.7 ps). Every floorplan and scan check passed
+on the placed database.

@@ -67,3 +67,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - not run
      - 6,857
      - 002_trial_placement.rst
+   * - 004
+     - 32 entries, setup repair at placement
+     - placement
+     - -8.4 before repair, +2.7 after
+     - -0.1
+     - -14.5
+     - not run
+     - not run
+     - 6,853
+     - 002_trial_placement.rst

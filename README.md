@@ -12,14 +12,15 @@ fabric clock. The block is hardened flat in ASAP7 at 1.0 GHz at the SS corner
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed database of run 003 at commit 492922a, drawn by
+The picture is the placed database of run 004, drawn by
 `scripts/layout_picture.py`: the ring band of 16 macros in
 the north-east with its four slice channels, the west column, and the south
 strip with the sketch and log macro pairs.
 
 ## Targets and results
 
-Figures come from commit 492922a: synthesis and placement of run 003
+Figures come from the RTL of commit 492922a: synthesis of run 003 and
+placement of run 004 with the flow of the commit that adds this sentence
 (`runs/002_trial_placement.rst`), and the bench of the sign-off command's
 `--only lock,design,bench` run on the same RTL. Nothing here has been routed,
 so every target that needs a clock tree or a layout is still open.
@@ -29,13 +30,13 @@ so every target that needs a clock tree or a layout is still open.
 | standard cells | about 50,000 | 50,190 synthesized | run 003 |
 | SRAM macros | 22 | 22 (18 fakeram_256x64, 4 fakeregfile_128x64) | run 003 |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 | run 001 |
-| setup at SS, clk_core 1.0 ns | >= 0 at sign-off; -50 ps at placement | -73.2 ps placed before repair, +1.0 ps after a setup repair | run 003 |
+| setup at SS, clk_core 1.0 ns | >= 0 at sign-off; -50 ps at placement | -8.4 ps placed before repair, +2.7 ps after the placement stage's setup repair | run 004 |
 | hold at SS and FF | >= 0 | not yet timed with a clock tree | |
 | row and descriptor throughput | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, workload run |
 | export throughput | near 1,000 beats per 1,000 cycles | 1,000 | bench, workload run |
 | trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles, checked at the ports | bench, workload run |
-| outline | 1.6:1 at 52% starting utilization | 250.51 x 156.06 um die (1.605:1), 52% of the synthesized area, 54.0% placed | run 003 |
-| SLVT share | at most 25% of cells | 0% | run 003 |
+| outline | 1.6:1 at 52% starting utilization | 250.51 x 156.06 um die (1.605:1), 52% of the synthesized area, 53.9% placed | run 004 |
+| SLVT share | at most 25% of cells | 0% | run 004 |
 | clock insertion and skew | 350 ps and 80 ps | not built | |
 | hold-buffer area | under 10% of cell area | not built | |
 | static IR drop | 2% per rail | not run | |
@@ -52,9 +53,9 @@ placement on the planned floorplan with scan flops swapped and stitched into
 
 Open:
 
-- Placed setup slack before repair is -73.2 ps, 23 ps past the -50 ps aim.
-  The worst paths start at drive-1 scan flops on long wires, and a setup
-  repair on the same database clears them.
+- Placed setup slack before repair moved between -73.2 ps (run 003) and
+  -8.4 ps (run 004) on the same RTL, so a placement can still miss the
+  -50 ps aim before the stage's setup repair, which clears it in both.
 - The clock tree, routing, GDS and the whole sign-off run have not been run
   on this RTL, so none of the layout, timing, power or deck checks is
   signed off. The design is not signed off.
