@@ -1,11 +1,4 @@
-// Reference model of the microburst detector, as seen at its ports
-//
-// We model the block at the level of the MBD interface page: the sketch holds
-// ideal counters updated in descriptor order, the table keeps a short history
-// for its 3-cycle-old candidate, kept samples are stored as whole rows, and
-// the export is a queue of beats timed by the issue, credit and latency rule.
-// Only the synchronizers, toggles, edge detectors and the interrupt path are
-// written flop for flop, because the page defines them that way.
+// Reference model of the microburst detector, cycle by cycle at its ports
 module mbd_model #(
   parameter int TOP_ENTRIES = 32
 ) (
@@ -142,6 +135,9 @@ module mbd_model #(
   int          run_last;
   logic [7:0]  run_mask;
   logic [255:0] run_rows [8];
+
+  // A sweep is copied into its slot only when it closes as a kept sample, so
+  // the frame shows each sample as it was kept and never a row written later.
   logic [255:0] sample_rows [SLOTS][8];
   longint unsigned first_post_cycle;
 

@@ -20,7 +20,7 @@ strip with the sketch and log macro pairs.
 ## Targets and results
 
 Figures come from the RTL of commit 492922a: synthesis of run 003 and
-placement of run 004 with the flow of the commit that adds this sentence
+placement of run 004 with the flow of commit 7249602
 (`runs/002_trial_placement.rst`), and the bench of the sign-off command's
 `--only lock,design,bench` run on the same RTL. Nothing here has been routed,
 so every target that needs a clock tree or a layout is still open.
