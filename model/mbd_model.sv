@@ -92,7 +92,7 @@ module mbd_model #(
   logic request_r2;
   logic request_d;
 
-  longint unsigned core_cycle;
+  longint unsigned core_cycle = 0;
   logic done_pending;
 
   // Registers
@@ -280,7 +280,7 @@ module mbd_model #(
     frame_total = 0;
   endtask
 
-  // Arm: copy the configuration and clear the window
+  // Arm, which copies the configuration and clears the window
   task automatic start_arm();
     decim = int'(config_decim);
     post = int'(config_post);

@@ -16,7 +16,13 @@ module mbd_hysteresis (
     if (reset) begin
       hysteresis <= 128'd0;
     end else if (stage3_valid) begin
-      hysteresis[16*stage3_row+:16] <= row_hysteresis_next;
+      // Decode the row rather than write a variable part-select. Yosys turns that write into a
+      // shift with a negative offset, which Verilator misreads when it runs the read netlist.
+      for (int r = 0; r < 8; r++) begin
+        if (stage3_row == 3'(r)) begin
+          hysteresis[16*r+:16] <= row_hysteresis_next;
+        end
+      end
     end
   end
 

@@ -77,3 +77,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - not run
      - 6,853
      - 002_trial_placement.rst
+   * - 005
+     - hysteresis row decode
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - 005_netlist_simulation.rst

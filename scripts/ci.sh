@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # Function checks and the flow share the machine: 6 threads and 8
-signoff run signoff/mbd.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function \
+signoff run signoff/mbd.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function \
     > build/ci/function.log 2>&1 &
 function_job=$!
 bash flow/ci_flow.sh > build/ci/flow.log 2>&1 &

@@ -841,7 +841,7 @@ module mbd_tb;
     end
   endtask
 
-  // Table beats: only hashes that some counted descriptor carried
+  // Table beats hold only hashes that some counted descriptor carried
   task automatic check_table_hashes(int unsigned allowed [$], string what);
     logic [63:0] beat;
     header_t h;

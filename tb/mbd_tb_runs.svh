@@ -1,6 +1,6 @@
 // Runs of the MBD testbench, included in mbd_tb
 
-  // Export measurement over the workload window
+  // Ingest measurement over the workload window
   bit measure_on = 1'b0;
   longint measure_cycles = 0;
   longint measure_rows = 0;
@@ -47,7 +47,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // Streamed window: rows keep flowing, the trigger is injected once armed
+  // Streamed window, with the trigger injected into the running rows once armed
   // ------------------------------------------------------------------
 
   task automatic stream_window(int decim, int post, int trigger_row, logic [15:0] lanes, int sweeps_before,
@@ -189,7 +189,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // R1: decimation 63, a crossing at each sweep phase and row position
+  // Decimation 63, a crossing at each sweep phase and row position
   // ------------------------------------------------------------------
 
   task automatic test_decimation();
@@ -218,7 +218,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // R2: decimation 0 and 63 against POST 0 and 127
+  // Decimation 0 and 63 against POST 0 and 127
   // ------------------------------------------------------------------
 
   task automatic test_post();
@@ -248,7 +248,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // R3: an arm at each row phase, with content from before the arm
+  // An arm at each row phase, with content from before the arm
   // ------------------------------------------------------------------
 
   task automatic test_arm_phase();
@@ -381,7 +381,6 @@
     logic [255:0] spare [8];
     int frames_before;
     header_t h;
-    longint number;
 
     configure_crossings();
     reg_write(REG_IRQ_ENABLE, 32'hF);
@@ -449,8 +448,8 @@
     check_trigger_sample(1, trigger_rows, 8'hE0, "row 7 of a run from row 5");
     send_sweeps(1, later);
 
-    // Full ring and POST 0: the breaking row freezes the window and must
-    // not reach the oldest sample, which sits in the next slot
+    // Full ring and POST 0, where the breaking row freezes the window and
+    // must not reach the oldest sample in the next slot
     dsc_queues = '{16 * 2 + 0};
     frames_before = frames_done;
     arm(0, 0);
@@ -536,20 +535,22 @@
   localparam int RESET_AHB = 2;
   localparam int RESET_BOTH = 3;
 
-  // Resets asserted a number of core cycles after an address phase, at
-  // their minimum length; the AHB reset is released at a clk_fab falling
-  // edge, followed at once by a write and a read
+  // Resets at their minimum length, asserted from 4 fab cycles before an
+  // address phase on. The AHB reset is released at a clk_fab falling edge
+  // and followed at once by a write and a read.
   task automatic reset_during_access(int which, bit write, logic [11:0] addr, logic [31:0] value, int offset,
                                      bit fab_steps);
     logic [31:0] rdata;
     logic error;
     logic [31:0] probe;
+    @(negedge clk_fab);
     fork
       begin
+        repeat (4) @(negedge clk_fab);
+        bus_time = $realtime;
         bus_access(write, addr, 3'd2, value, rdata, error);
       end
       begin
-        @(negedge clk_fab);
         if (fab_steps) begin
           repeat (offset) @(negedge clk_fab);
         end else begin
@@ -605,7 +606,7 @@
   task automatic round_trip_sweep(int which);
     logic [31:0] value;
     int last;
-    last = 28;
+    last = 38;
     for (int write = 0; write < 2; write++) begin
       for (int offset = 0; offset < last; offset++) begin
         value = rnd();
@@ -616,7 +617,7 @@
         reset_during_access(which, write[0], write ? REG_CONFIG : REG_MAP + 12'd20, value, offset, 1'b0);
         read_back();
       end
-      for (int offset = 0; offset < 11; offset++) begin
+      for (int offset = 0; offset < 15; offset++) begin
         value = rnd();
         reset_during_access(which, write[0], write ? REG_THRESH + 12'd12 : REG_IRQ_ENABLE, value, offset, 1'b1);
         read_back();
@@ -631,29 +632,34 @@
     end
   endtask
 
-  // A row in the last cycle of a core reset is ignored, one in the first
-  // cycle after it is taken: row 6 then row 5, all lanes above the zero
-  // thresholds, so only the taken row leaves its hysteresis bits set.
+  // A row and a descriptor in the last cycle of a core reset are ignored,
+  // those in the first cycle after it are taken. The rows are 6 then 5, all
+  // lanes above the zero thresholds, so only the taken row leaves its
+  // hysteresis bits set.
   task automatic core_release_probe();
     logic [255:0] data;
     int frames_before;
     header_t h;
     longint number;
-    logic [31:0] probe;
     @(negedge clk_core);
     rst_core_n = 1'b0;
     #(RESET_MIN_NS + 0.5);
     @(negedge clk_core);
     rst_core_n = 1'b1;
     @(negedge clk_core);
+    dsc_valid = 1'b1;
+    dsc_hash = rnd();
+    dsc_queue = 7'(below(128));
+    dsc_len = 14'(rnd());
     drive_row(6, make_row(1'b0) | {16{16'h0101}});
-    occ_valid = 1'b0;
     data = make_row(1'b0) | {16{16'h0101}};
     occ_valid = 1'b1;
     occ_row = 3'd5;
     occ_data = data;
+    dsc_hash = rnd();
     @(negedge clk_core);
     occ_valid = 1'b0;
+    dsc_valid = 1'b0;
 
     // Every queue on profile 1, rising at 0x8000 and falling only at 0
     for (int n = 0; n < 16; n++) begin
@@ -682,11 +688,10 @@
     send_sweep(-1, 16'd0, number);
   endtask
 
-  // A window with a few flows right after a reset: no entry appears that no
+  // A window with a few flows right after a reset shows no entry that no
   // descriptor made
   task automatic phantom_window(string what);
     int unsigned flows [$];
-    header_t h;
     configure_crossings();
     make_flows(3, 1'b0, flows);
     dsc_flows = flows;
@@ -766,7 +771,7 @@
     stop_rows();
     dsc_on = 1'b0;
     if (which == RESET_AHB) begin
-      // The core kept running: let the window finish and return to idle
+      // The core kept running, so the window is ended first
       reg_write(REG_CTRL, 32'h2);
       while (model.state == 3'(S_FROZEN)) begin
         ready_mode = READY_HIGH;
@@ -777,7 +782,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // R4, R5: resets
+  // Resets
   // ------------------------------------------------------------------
 
   task automatic toggle_parity_check();
@@ -811,14 +816,15 @@
 
   task automatic ahb_reset_after_toggle();
     logic [31:0] data;
-    logic [31:0] before_map;
     logic error;
-    // The AHB reset falls 0 to 2 fab cycles after the request toggle
-    for (int delay = 0; delay < 3; delay++) begin
+    // The AHB reset falls 0 to 7 core cycles after the edge that changes the
+    // request toggle, so that for some delay the fab reset comes before the
+    // core performs the request and the core has not yet seen the reset.
+    for (int delay = 0; delay < 8; delay++) begin
       for (int target = 0; target < 2; target++) begin
         reg_write(REG_MAP + 12'd20, 32'h1111_1111);
         reg_write(REG_CONFIG, 32'h0);
-        reg_read(REG_MAP + 12'd20, before_map);
+        reg_read(REG_MAP + 12'd20, data);
         fork
           begin
             if (target == 0) begin
@@ -829,7 +835,9 @@
           end
           begin
             @(negedge clk_fab);
-            repeat (2 + delay) @(negedge clk_fab);
+            @(negedge clk_fab);
+            @(posedge clk_fab);
+            repeat (delay) @(negedge clk_core);
             ahb_hresetn = 1'b0;
             #(RESET_MIN_NS);
             @(negedge clk_fab);
@@ -881,7 +889,7 @@
   endtask
 
   // ------------------------------------------------------------------
-  // R7: backpressure
+  // Backpressure
   // ------------------------------------------------------------------
 
   task automatic test_backpressure();
@@ -901,7 +909,7 @@
     ready_percent = 50;
     stream_window(0, 127, 1, 16'h0002, 1, 30000, h);
 
-    // Ready low from the freeze, then high: the credit limits the issue
+    // Ready low through the freeze, then bursts, so the credit limits the issue
     dsc_queues = '{16 * 2 + 2};
     ready_mode = READY_HIGH;
     fork
@@ -1045,7 +1053,7 @@
     expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
     expect_read(REG_TRIG_INFO, 32'h0, 32'hFFFF_FFFF, "TRIG_INFO after a write");
 
-    // Non-word accesses: two-cycle ERROR and no effect
+    // Non-word accesses get the two-cycle ERROR and have no effect
     reg_write(REG_CONFIG, 32'h0000_0A05);
     for (int size = 0; size < 8; size++) begin
       for (int low = 0; low < 4; low++) begin
@@ -1116,7 +1124,7 @@
     control_in_state(32'h2, S_IDLE, "in armed");
     expect_read(REG_STATUS, {16'd0, 8'd1, 4'd0, 1'b0, 3'(S_IDLE)}, 32'hFFFF_FFFF, "STATUS after a disarm");
 
-    // Post-trigger: ARM has no effect, DISARM sends no frame
+    // ARM has no effect in post-trigger, and DISARM sends no frame
     frames_before = frames_done;
     control_in_state(32'h1, S_CLEARING, "in idle");
     wait_state(S_ARMED, 200);
@@ -1132,7 +1140,7 @@
     end
     expect_read(REG_TRIG_INFO, {8'hFF, 1'b0, 7'd0, 5'd0, 3'd2, 1'b0, 7'd35}, 32'hFFFF_FFFF, "TRIG_INFO after a disarm");
 
-    // Frozen: neither bit has an effect while the export is held
+    // Neither bit has an effect while the frozen export is held
     frames_before = frames_done;
     reg_write(REG_CONFIG, config_value(0, 1));
     control_in_state(32'h1, S_CLEARING, "in idle");
@@ -1168,7 +1176,7 @@
     end
     send_sweep(-1, 16'd0, number);
 
-    // Interrupt status: set by each event, cleared by one, set wins at the same edge
+    // Each interrupt status bit set by its event and cleared by a write of one
     make_flows(4, 1'b0, flows);
     dsc_flows = flows;
     dsc_queues = '{16 * 5 + 5};
@@ -1237,7 +1245,7 @@
     wait_frames(frames_before + 1, 4000);
     reg_write(REG_IRQ_STATUS, 32'hF);
 
-    // Disarm at the grant edge and at the freeze edge, and one cycle either side
+    // Disarm around the grant edge and the freeze edge
     registers_disarm_race();
 
     // Configuration writes while rows flow
@@ -1248,8 +1256,10 @@
     logic [31:0] data;
     logic error;
     longint number;
-    int hits;
-    hits = 0;
+    int grant_hits;
+    int freeze_hits;
+    grant_hits = 0;
+    freeze_hits = 0;
     for (int offset = 0; offset < 24; offset++) begin
       for (int freeze = 0; freeze < 2; freeze++) begin
         arm(0, 0);
@@ -1258,17 +1268,22 @@
         fork
           begin
             // The disarm lands about 2 fab cycles plus 3 core cycles after its address phase
-            repeat (offset) @(negedge clk_core);
+            repeat (8) @(negedge clk_core);
             bus_access(1'b1, REG_CTRL, 3'd2, 32'h2, data, error);
           end
-          send_sweep(freeze ? 6 : 3, 16'h0040, number);
+          begin
+            repeat (offset) @(negedge clk_core);
+            send_sweep(freeze ? 6 : 3, 16'h0040, number);
+          end
           begin
             while (model.request_r2 == model.request_d) begin
               @(negedge clk_core);
             end
-            if (model.stage_valid[4] && (freeze ? model.state == 3'(S_POST) && model.stage_row[4] == 7
-                                                : model.state == 3'(S_ARMED) && model.stage_row[4] == 3)) begin
-              hits++;
+            if (model.stage_valid[4] && freeze && model.state == 3'(S_POST) && model.stage_row[4] == 7) begin
+              freeze_hits++;
+            end
+            if (model.stage_valid[4] && !freeze && model.state == 3'(S_ARMED) && model.stage_row[4] == 3) begin
+              grant_hits++;
             end
           end
         join
@@ -1284,16 +1299,15 @@
         send_sweep(-1, 16'd0, number);
       end
     end
-    $display("registers: %0d disarms landed on a grant or freeze edge", hits);
-    if (hits == 0) begin
-      fail("no disarm met a grant or a freeze");
+    $display("registers: %0d disarms landed on a grant edge, %0d on a freeze edge", grant_hits, freeze_hits);
+    if (grant_hits == 0 || freeze_hits == 0) begin
+      fail("no disarm met a grant or no disarm met a freeze");
     end
   endtask
 
   // MAP, THRESH and PROFILE_ENABLE written in random cycles while lanes cross
   task automatic registers_live_config();
     logic [31:0] data;
-    header_t h;
     ready_mode = READY_HIGH;
     row_idle_percent = 10;
     row_break_percent = 2;
@@ -1491,7 +1505,6 @@
   task automatic test_random();
     int unsigned flows [$];
     logic [31:0] data;
-    int frames_before;
     int action;
     int trigger_queue;
     int reset_kind;
@@ -1505,7 +1518,7 @@
     row_idle_percent = 10;
     row_break_percent = 2;
     row_stream_on = 1'b1;
-    for (int w = 0; w < 24; w++) begin
+    for (int w = 0; w < 40; w++) begin
       if (model.state == 3'(S_IDLE) || w % 6 == 0) begin
         for (int n = 0; n < 16; n++) begin
           reg_write(REG_MAP + 12'(4 * n), rnd());
@@ -1524,7 +1537,6 @@
           ready_percent = 20 + below(80);
         end
       endcase
-      frames_before = frames_done;
       arm((below(5) == 0) ? 63 : below(4), below(8));
       trigger_queue = -1;
       start = core_cycle;

@@ -35,6 +35,8 @@ so every target that needs a clock tree or a layout is still open.
 | row and descriptor throughput | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, workload run |
 | export throughput | near 1,000 beats per 1,000 cycles | 1,000 | bench, workload run |
 | trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles, checked at the ports | bench, workload run |
+| coverage | 90% of lines and branches | 99.7% and 98.6% | sign-off `coverage`, commit of this line |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% (survivors listed below) | sign-off `mutants`, commit of this line |
 | outline | 1.6:1 at 52% starting utilization | 250.51 x 156.06 um die (1.605:1), 52% of the synthesized area, 53.9% placed | run 004 |
 | SLVT share | at most 25% of cells | 0% | run 004 |
 | clock insertion and skew | 350 ps and 80 ps | not built | |
@@ -62,9 +64,13 @@ Open:
 - The project's own scripts for scan shift through every chain, the
   four-state reset simulation, clock insertion and skew per sink class,
   hold-buffer area and SLVT share on the final layout are not all in place.
-- Coverage has not been measured, and the RTL is not frozen.
-- The bench runs and mutant results that fail are listed in
-  `signoff/pending`.
+- The RTL is not frozen. Coverage and mutants pass their bars, but four
+  mutants survive and want better tests: `!rst_core_n` stuck at 1 in the
+  fab side's view of the core reset, bit 32 of sketch row 0's write mask
+  stuck at 0, the export's last-beat tag held at 1 in its pipeline, and a
+  hysteresis row decode stuck at 1.
+- No bench run yet covers the row that breaks the trigger sweep at a
+  `POST` 0 freeze (review row D3).
 
 `signoff/pending` lists every open sign-off item with its figure.
 
@@ -72,7 +78,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks beside the flow through placement, the early sign-off and the floorplan checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through placement, the early sign-off and the floorplan checks |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, into `build/mbd/` |
 | `make early` | `signoff run signoff/mbd.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
