@@ -87,3 +87,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      -
      -
      - 005_netlist_simulation.rst
+   * - 006
+     - as 004 (commit ef6f265)
+     - global route
+     - -16.4 (clk_core +0.06)
+     - -0.63
+     - +9.0
+     - 0
+     - not run
+     - 7,082
+     - 006_clock_tree_and_global_route.rst
