@@ -39,8 +39,8 @@ so every target that needs a clock tree or a layout is still open.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% (survivors listed below) | sign-off `mutants`, commit of this line |
 | outline | 1.6:1 at 52% starting utilization | 250.51 x 156.06 um die (1.605:1), 52% of the synthesized area, 53.9% placed | run 004 |
 | SLVT share | at most 25% of cells | 0% | run 004 |
-| clock insertion and skew | 350 ps and 80 ps | not built | |
-| hold-buffer area | under 10% of cell area | not built | |
+| clock insertion and skew | 350 ps and 80 ps | flops 308.0 to 335.6 ps, SRAM clusters 32.1 to 41.1 ps ahead of the flop mean, from the flow's report before routing; not yet from the final layout | run 006 |
+| hold-buffer area | under 10% of cell area | 3.55% after global route, before detailed routing | run 006 |
 | static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -58,9 +58,11 @@ Open:
 - Placed setup slack before repair moved between -73.2 ps (run 003) and
   -8.4 ps (run 004) on the same RTL, so a placement can still miss the
   -50 ps aim before the stage's setup repair, which clears it in both.
-- The clock tree, routing, GDS and the whole sign-off run have not been run
-  on this RTL, so none of the layout, timing, power or deck checks is
-  signed off. The design is not signed off.
+- The clock tree and global route ran once (run 006: no overflow, clk_core
+  setup +0.06 ps, hold +9.0 ps on the flow's constraints), but detailed
+  routing, the GDS and the whole sign-off run have not finished on any RTL,
+  so none of the layout, timing, power or deck checks is signed off. The
+  design is not signed off.
 - The project's own scripts for scan shift through every chain, the
   four-state reset simulation, clock insertion and skew per sink class,
   hold-buffer area and SLVT share on the final layout are not all in place.
