@@ -43,6 +43,14 @@ every tool reads alike, with the same behaviour at the ports. After the fix:
      - 99.7%, 98.6%
      - 99.7%, 98.6%
 
+These figures come from a run on the working tree just before the bench's
+reset sweeps were widened (resets from four fab cycles ahead of the address
+phase, more offsets). With that bench, committed in b2fc736, the check stops
+again before drawing: ``test=reset_ahb`` seed 2 gives ``ahb_hreadyout`` 0
+where the model gives 1 at fab cycle 8448 on the Yosys read, and passes on
+the RTL in Verilator. Its cause is not found yet, and it is listed in
+``signoff/pending``.
+
 The four survivors want better tests and are listed in the README. Not
 repeated here: gate-level simulation of the synthesized netlist, which runs
 in the whole sign-off run.

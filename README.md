@@ -35,8 +35,8 @@ so every target that needs a clock tree or a layout is still open.
 | row and descriptor throughput | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, workload run |
 | export throughput | near 1,000 beats per 1,000 cycles | 1,000 | bench, workload run |
 | trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles, checked at the ports | bench, workload run |
-| coverage | 90% of lines and branches | 99.7% and 98.6% | sign-off `coverage`, commit of this line |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% (survivors listed below) | sign-off `mutants`, commit of this line |
+| coverage | 90% of lines and branches | 99.7% and 98.6% | sign-off `coverage`, commit b2fc736 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% on the bench before its last change; at this commit the check stops before drawing (see below) | sign-off `mutants`, runs/005 |
 | outline | 1.6:1 at 52% starting utilization | 250.51 x 156.06 um die (1.605:1), 52% of the synthesized area, 53.9% placed | run 004 |
 | SLVT share | at most 25% of cells | 0% | run 004 |
 | clock insertion and skew | 350 ps and 80 ps | flops 308.0 to 335.6 ps, SRAM clusters 32.1 to 41.1 ps ahead of the flop mean, from the flow's report before routing; not yet from the final layout | run 006 |
@@ -66,8 +66,13 @@ Open:
 - The project's own scripts for scan shift through every chain, the
   four-state reset simulation, clock insertion and skew per sink class,
   hold-buffer area and SLVT share on the final layout are not all in place.
-- The RTL is not frozen. Coverage and mutants pass their bars, but four
-  mutants survive and want better tests: `!rst_core_n` stuck at 1 in the
+- The mutant check draws nothing at this commit: the bench's wider reset
+  sweeps made `test=reset_ahb` seed 2 fail on the RTL as Yosys reads it
+  while it passes on the RTL in Verilator, and the cause is not found yet
+  (listed in `signoff/pending`). On the bench before that change the check
+  caught 28 of 30 and 18 of 20.
+- The RTL is not frozen. Four mutants survived that earlier run and want
+  better tests: `!rst_core_n` stuck at 1 in the
   fab side's view of the core reset, bit 32 of sketch row 0's write mask
   stuck at 0, the export's last-beat tag held at 1 in its pipeline, and a
   hysteresis row decode stuck at 1.
