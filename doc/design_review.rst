@@ -164,5 +164,5 @@ faults that we found while writing the specification and the RTL.
        the next slot would overwrite the oldest exported sample when 128
        samples are valid.
      - The row is not written, and the interface document says so.
-     - Not yet in the bench (``test=broken_sweep`` uses ``POST`` 1 and 2);
-       listed as open.
+     - Bench ``test=broken_sweep``: a full ring with ``POST`` 0 whose
+       trigger sweep is broken, and the oldest sample checked intact.

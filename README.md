@@ -76,8 +76,6 @@ Open:
   fab side's view of the core reset, bit 32 of sketch row 0's write mask
   stuck at 0, the export's last-beat tag held at 1 in its pipeline, and a
   hysteresis row decode stuck at 1.
-- No bench run yet covers the row that breaks the trigger sweep at a
-  `POST` 0 freeze (review row D3).
 
 `signoff/pending` lists every open sign-off item with its figure.
 
