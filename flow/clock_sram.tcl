@@ -311,7 +311,7 @@ dict for {index cluster} $clusters {
 # go in ahead of the SRAM root. Then each cluster takes a pad of its own when over 12 ps early, a size step
 # of its driver when within 12 ps, and drops a pad, then a repeater, when over 12 ps late; a cluster late
 # with neither takes a common pad out. A pad is about 20 ps, so a cluster within 12 ps with no size left stays.
-set lead [expr {($::mbd::sram_lead_min + $::mbd::sram_lead_max) / 2.0}]
+set lead $::mbd::sram_lead_aim
 set tolerance [expr {($::mbd::sram_lead_max - $::mbd::sram_lead_min) / 2.0 - 0.5}]
 set step 0.0
 for {set round 1} {$round <= 16} {incr round} {

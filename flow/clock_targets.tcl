@@ -5,9 +5,12 @@ namespace eval ::mbd {
     variable insertion_max 350
     variable skew_max 80
     variable port_arrival_min 300
-    # Window for the flops after the tree, with room for repair and routing on both sides
-    variable flop_arrival_low 308
-    variable flop_arrival_high 338
     variable sram_lead_min 35
     variable sram_lead_max 40
+    # Aims at the tree on placement parasitics. The first routed tree came out 16 ps earlier at the flop
+    # mean and 11 ps earlier at the SRAM branch, with the flops spread 11 ps wider, so the aims sit above
+    # the routed targets.
+    variable flop_arrival_low 318
+    variable flop_arrival_high 346
+    variable sram_lead_aim 40
 }

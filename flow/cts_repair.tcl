@@ -9,10 +9,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 ::mbd::require_constrained "the clock tree"
 
-# Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+# Hold repair may use the kit's two shorter delay cells, which the platform's *xp* pattern bars. HB3 and HB4
+# are left out: at SS they cost a path through a shared net over 100 ps.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing_helper
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose

@@ -352,12 +352,22 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top} {
-            lappend wrong "net [$net getName] routed on [[$shape getTechLayer] getName]"
-            break
+    # A routed wire is read path by path, shape by shape
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set high ""
+    while {$high eq "" && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            if {[[$shape cget -layer] getRoutingLevel] > $top} {
+                set high [[$shape cget -layer] getName]
+                break
+            }
         }
+    }
+    if {$high ne ""} {
+        lappend wrong "net [$net getName] routed on $high"
     }
 }
 set routing_top [$block getMaxRoutingLayer]

@@ -3,10 +3,14 @@ include = "signoff/mbd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; a trial run in another folder is judged with -D work=FOLDER
+[vars]
+work = "build/mbd"
+
 [files]
-synth = "build/mbd/results/1_synth.v"
-odb = "build/mbd/results/6_final.odb"
-gds = "build/mbd/results/6_final.gds"
+synth = "$work/results/1_synth.v"
+odb = "$work/results/6_final.odb"
+gds = "$work/results/6_final.gds"
 
 # Modes
 [[mode]]
