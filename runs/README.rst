@@ -97,3 +97,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - not run
      - 7,082
      - 006_clock_tree_and_global_route.rst
+   * - 007
+     - commit b2fc736
+     - GDS, whole sign-off run
+     - -22.1
+     - -0.22
+     - -1.1
+     - 0
+     - 0
+     - 7,126
+     - 007_first_route_and_signoff.rst

@@ -640,6 +640,8 @@ module mbd_tb;
   endtask
 
   task automatic pulse_ahb_reset(real length_ns);
+    // Asserted between fab edges, since the fab registers take the pin as a synchronous reset
+    @(negedge clk_fab);
     ahb_hresetn = 1'b0;
     #(length_ns);
     @(negedge clk_fab);

@@ -837,6 +837,8 @@
             @(negedge clk_fab);
             @(negedge clk_fab);
             @(posedge clk_fab);
+            // Just after the edge, where the pin would race the fab registers
+            #(0.010);
             repeat (delay) @(negedge clk_core);
             ahb_hresetn = 1'b0;
             #(RESET_MIN_NS);
