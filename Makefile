@@ -98,10 +98,10 @@ FINAL_DB := $(RESULTS)/6_final.odb
 REPORTS := $(WORK)/reports
 
 .PHONY: signoff signoff-run clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad \
-	check-final-floorplan
+	check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 signoff-run: final
-	signoff run signoff/mbd.toml -j 8
+	signoff run signoff/mbd.toml -D work=$(WORK) -j 8
 
 clock-report: final
 	scripts/clock_report
@@ -133,18 +133,36 @@ vt-share-bad: final
 check-final-floorplan: final
 	MBD_CHECK_DB=$(FINAL_DB) $(CHECK)
 
-# The whole sign-off run and every project check, each run to its end; scan-sim and reset-sim join once they exist
+# Scan shift through every chain, and the four-state reset, on the final netlist
+FINAL_NETLIST := $(RESULTS)/6_final.v
+
+scan-sim: final
+	scripts/scan_sim $(FINAL_NETLIST)
+
+reset-sim: final
+	scripts/reset_sim $(FINAL_NETLIST)
+
+# Each bad netlist must fail its simulation with the message its case names
+scan-sim-bad: SIMULATION := scan_sim
+reset-sim-bad: SIMULATION := reset_sim
+scan-sim-bad reset-sim-bad: final
+	@for case in tests/cases/$(SIMULATION)_*.py; do \
+		name=$$(basename $$case .py); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		if scripts/$(SIMULATION) $(FINAL_NETLIST) --patch $$case --work $(REPORTS)/$$name > $(REPORTS)/$$name.log 2>&1; \
+			then echo "$$case: a bad netlist passed" >&2; exit 1; fi; \
+		grep -q "$$expect" $(REPORTS)/$$name.log || \
+			{ echo "$$case: failed without $$expect, see $(REPORTS)/$$name.log" >&2; exit 1; }; \
+		echo "$$case: failed with $$expect"; \
+	done
+
+# The whole sign-off run and every project check, each run to its end
 SIGNOFF_STEPS := signoff-run check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
-	vt-share vt-share-bad
-OPTIONAL_STEPS := scan-sim reset-sim
+	vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 signoff: final
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS) $(OPTIONAL_STEPS); do \
-		if echo "$(OPTIONAL_STEPS)" | grep -qw $$step; then \
-			$(MAKE) --no-print-directory -q $$step > /dev/null 2>&1; \
-			if [ $$? -eq 2 ]; then echo "== $$step: no such target, not run"; continue; fi; \
-		fi; \
+	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
