@@ -179,6 +179,13 @@ Floorplan
 The die is a rectangle of 1.6:1, sized for 52% starting utilization of the
 synthesized area including the macros. The outline is fixed at RTL freeze.
 
+The RTL is frozen at commit b2fc736. Its synthesis in run 007 gave 50,435
+standard cells of 6,196.6 um2 and 22 macros of 13,763.9 um2, 19,960.5 um2 in
+all. At 52% this needs a core of 38,385 um2, so the core at 1.6:1 is
+248.454 x 154.440 um (38,371 um2 on the row and track grid) and the die,
+with a 1.08 um margin on each side, is 250.614 x 156.600 um (39,246 um2).
+A later RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
