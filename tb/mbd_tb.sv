@@ -42,6 +42,7 @@ module mbd_tb;
   logic clk_fab = 1'b0;
   logic rst_core_n = 1'b0;
   logic ahb_hresetn = 1'b0;
+  logic test_mode = 1'b0;
 
   logic         occ_valid = 1'b0;
   logic [2:0]   occ_row = '0;
@@ -107,7 +108,7 @@ module mbd_tb;
     .ahb_hresp     (dut_hresp),
     .irq           (dut_irq),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (17'd0),
     .scan_out      (dut_scan_out)
   );

@@ -525,6 +525,66 @@
     broken_header(h, 5, 8'hFF, 3, "idle cycles in the trigger sweep");
     check_trigger_sample(1, trigger_rows, 8'hFF, "idle cycles in the trigger sweep");
     send_sweeps(1, later);
+
+    hysteresis_per_row();
+  endtask
+
+  // With a falling threshold of 0 a raised lane stays high. The lane is raised
+  // in every row but one before the arm, so in the armed sweep only that row
+  // can cross, unless a write of another row reached its hysteresis bits.
+  task automatic hysteresis_per_row();
+    logic [255:0] data;
+    int lane;
+    int frames_before;
+    longint start;
+    longint number;
+    header_t h;
+
+    configure_crossings();
+    send_sweep(-1, 16'd0, number);
+    reg_write(REG_THRESH + 12'd4, {16'h0000, 16'h8000});
+    for (int r = 0; r < 8; r++) begin
+      lane = below(16);
+      for (int k = 0; k < 8; k++) begin
+        data = make_row(1'b0) | {16{16'h0101}};
+        if (k != r) begin
+          data = raise_lanes(data, 16'(1) << lane);
+        end
+        drive_row(k, data);
+      end
+
+      frames_before = frames_done;
+      arm(0, 0);
+      wait_state(S_ARMED, 200);
+      @(negedge clk_core);
+      for (int k = 0; k < 8; k++) begin
+        drive_row(k, raise_lanes(make_row(1'b0) | {16{16'h0101}}, 16'(1) << lane));
+      end
+      expect_read(REG_TRIG_INFO, {21'd0, 3'(r), 1'b0, 7'(16 * r + lane)}, 32'h0000_077F,
+                  $sformatf("only queue %0d could cross, TRIG_INFO", 16 * r + lane));
+      idle_core(4);
+      start = core_cycle;
+      while (frames_done == frames_before && core_cycle - start < 2000) begin
+        @(negedge clk_core);
+      end
+      if (frames_done == frames_before) begin
+        fail($sformatf("queue %0d crossed with its hysteresis bit clear and did not trigger", 16 * r + lane));
+        reg_write(REG_CTRL, 32'h2);
+      end else begin
+        check_frame_shape(h);
+        if (h.row != r || h.queue != 16 * r + lane) begin
+          fail($sformatf("only queue %0d could cross, the header gives queue %0d", 16 * r + lane, h.queue));
+        end
+      end
+
+      // Lower the lane in every row
+      for (int k = 0; k < 8; k++) begin
+        data = make_row(1'b0);
+        data[16 * lane +: 16] = 16'd0;
+        drive_row(k, data);
+      end
+    end
+    configure_crossings();
   endtask
 
   // ------------------------------------------------------------------
@@ -803,10 +863,50 @@
     end
   endtask
 
+  // With test_mode high the core reset reaches both domains straight from its
+  // pin. The pins are steady when test_mode switches and every transfer starts
+  // well after a reset edge, so the model's synchronized view still agrees.
+  task automatic test_mode_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    wait_core(10);
+    @(negedge clk_fab);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk_fab);
+    bus_time = $realtime;
+    bus_access(1'b0, REG_ID, 3'd2, 32'd0, data, error);
+    if (error || data != {16'h4D42, 8'd1, 8'(TOP_ENTRIES)}) begin
+      fail($sformatf("test mode, rst_core_n high: ID read gave error %0d and %h", error, data));
+    end
+    value = config_value(1 + below(63), 1 + below(127));
+    reg_write(REG_CONFIG, value);
+    expect_read(REG_CONFIG, value, 32'hFFFF_FFFF, "CONFIG written in test mode");
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_fab);
+    bus_time = $realtime;
+    bus_access(1'b0, REG_ID, 3'd2, 32'd0, data, error);
+    if (!error) begin
+      fail("test mode, rst_core_n low: a read was not answered with ERROR");
+    end
+    #(RESET_MIN_NS);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_core(12);
+    expect_read(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after a core reset in test mode");
+    repeat (2) @(negedge clk_fab);
+    test_mode = 1'b0;
+    wait_core(4);
+  endtask
+
   task automatic test_reset_core();
     phantom_window("first window after power-on");
     round_trip_sweep(RESET_CORE);
     toggle_parity_check();
+    test_mode_core_reset();
     core_release_probe();
     for (int target = S_CLEARING; target <= S_FROZEN; target++) begin
       reset_in_traffic(RESET_CORE, target);
@@ -987,8 +1087,10 @@
         while (model.request_r1 == model.request_r2) begin
           @(negedge clk_core);
         end
+        // Export done is set two edges after the cycle of the last
+        // handshake, and log overflow two edges after the cycle of its
+        // descriptor, so either event starts in this cycle
         if (bit_index == 2) begin
-          @(negedge clk_core);
           ready_mode = READY_MANUAL;
           exp_ready = 1'b1;
         end else begin
@@ -996,8 +1098,12 @@
           dsc_queue = model.trig_queue;
           dsc_hash = 32'hC0FF_EE00;
           dsc_len = 14'd77;
-          @(negedge clk_core);
-          dsc_valid = 1'b0;
+        end
+        @(negedge clk_core);
+        dsc_valid = 1'b0;
+        if (model.request_r2 == model.request_d
+            || !(bit_index == 2 ? model.done_pending : model.dsc_s_valid && model.dropped == 0)) begin
+          fail($sformatf("the IRQ_STATUS clear did not land at the edge that sets bit %0d", bit_index));
         end
       end
     join
@@ -1455,6 +1561,125 @@
 
     // Dropped count up to saturation
     sketch_long_window();
+
+    // Each row's counter alone as the estimate, in two windows
+    sketch_row_minimum();
+  endtask
+
+  function automatic bit index_used(int unsigned hash, int row, int unsigned flows [$]);
+    foreach (flows[k]) begin
+      if (sketch_index(flows[k], row) == sketch_index(hash, row)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // For each sketch row and each half of its words, one target flow has a
+  // counter in that row shared with no other flow, and a helper flow adds to
+  // the target's counter in each other row. The estimate of the target is then
+  // its counter in that row alone, and the table shows every bit of it. The
+  // counters are read back from the macro at every step, since each target
+  // comes round once in 8 cycles, beyond the forwarding distance.
+  task automatic sketch_row_minimum();
+    int unsigned targets [$];
+    int target_row [$];
+    int unsigned helpers [$];
+    int unsigned flows [$];
+    int unsigned hash;
+    bit clash;
+    logic [7:0] index;
+    longint remaining [8];
+    bit more;
+    longint total;
+    int len;
+    int frames_before;
+    longint number;
+    header_t h;
+    logic [63:0] beat;
+    bit found;
+    int queue;
+
+    for (int i = 0; i < 4; i++) begin
+      for (int half = 0; half < 2; half++) begin
+        do begin
+          hash = rnd();
+          index = sketch_index(hash, i);
+          clash = index[0] != half[0] || index_used(hash, i, flows);
+          foreach (targets[k]) begin
+            clash = clash | (sketch_index(hash, target_row[k]) == sketch_index(targets[k], target_row[k]));
+          end
+        end while (clash);
+        targets.push_back(hash);
+        target_row.push_back(i);
+        flows.push_back(hash);
+        for (int j = 0; j < 4; j++) begin
+          if (j == i) begin
+            continue;
+          end
+          do begin
+            hash = rnd();
+            clash = sketch_index(hash, j) != sketch_index(targets[targets.size() - 1], j);
+            foreach (targets[k]) begin
+              clash = clash | (sketch_index(hash, target_row[k]) == sketch_index(targets[k], target_row[k]));
+            end
+          end while (clash);
+          helpers.push_back(hash);
+          flows.push_back(hash);
+        end
+      end
+    end
+
+    queue = 16 * 6 + 6;
+    for (int window = 0; window < 2; window++) begin
+      // All ones in 25 bits first, so a bit that clearing misses shows next time
+      total = (window == 0) ? 64'h1FF_FFFF : 64'(1 + below(1 << 20));
+      frames_before = frames_done;
+      arm(0, 1);
+      wait_state(S_ARMED, 200);
+      @(negedge clk_core);
+      send_sweep(6, 16'h0040, number);
+      idle_core(4);
+      foreach (helpers[k]) begin
+        drive_descriptor(helpers[k], queue, 16383);
+      end
+      foreach (targets[k]) begin
+        remaining[k] = total;
+      end
+      do begin
+        more = 1'b0;
+        foreach (targets[k]) begin
+          if (remaining[k] > 16383) begin
+            len = 8192 + below(8192);
+          end else begin
+            len = int'(remaining[k]);
+          end
+          remaining[k] -= len;
+          more = more | (remaining[k] > 0);
+          drive_descriptor(targets[k], queue, len);
+        end
+      end while (more);
+      idle_core(8);
+      send_sweep(-1, 16'd0, number);
+      wait_frames(frames_before + 1, 8000);
+      check_frame_shape(h);
+      foreach (targets[k]) begin
+        found = 1'b0;
+        for (int e = 0; e < TOP_ENTRIES; e++) begin
+          beat = last_frame[1 + 32 * h.valid + e];
+          if (beat[63:32] == targets[k]) begin
+            found = 1'b1;
+            if (longint'(beat[31:0]) != total) begin
+              fail($sformatf("flow %h alone in sketch row %0d word half %0d: table count %h, %h were sent", targets[k],
+                             target_row[k], sketch_index(targets[k], target_row[k]) % 2, beat[31:0], total));
+            end
+          end
+        end
+        if (!found) begin
+          fail($sformatf("flow %h alone in sketch row %0d is not in the table", targets[k], target_row[k]));
+        end
+      end
+    end
   endtask
 
   // The window stays in post-trigger while no sweep completes
