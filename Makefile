@@ -4,6 +4,8 @@ NUM_CORES := 8
 DESIGN_JSON ?= design.json
 WORK := build/mbd
 RESULTS := $(WORK)/results
+# Stamps and our reports follow the work folder
+export MBD_WORK = $(WORK)
 
 # The platform overwrites DONT_USE_CELLS, so ours goes on the command line. DFFHQx4 has no scan twin.
 # Synthesis also leaves out SLVT, which repair may use later, to keep SLVT under a quarter of the cells.
@@ -22,7 +24,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc $(wildcard constraints/*.sdc) fl
 	flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/place_report.tcl
 
-.PHONY: synth floorplan place cts grt route final early check-floorplan check-floorplan-bad check-flow-guards
+.PHONY: synth floorplan place cts grt route eco final early check-floorplan check-floorplan-bad check-flow-guards
 
 synth:
 	@flow/stage.sh synth $(RESULTS)/1_synth.odb "" "$(SETTINGS)" $(SYNTH_INPUTS) -- \
@@ -38,9 +40,10 @@ place: floorplan
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-place && cp $(RESULTS)/3_place.odb $(WORK)/placed.odb'
 
 CTS_INPUTS = flow/config_cts.mk flow/setup.tcl flow/flow.sdc $(wildcard constraints/*.sdc) flow/clock.tcl \
-	flow/clock_targets.tcl flow/clock_sram.tcl flow/cts_repair.tcl flow/cell_shares.tcl
+	flow/clock_targets.tcl flow/clock_leaves.tcl flow/clock_sram.tcl flow/cts_repair.tcl flow/cell_shares.tcl
 GRT_INPUTS = flow/config_route.mk flow/setup.tcl flow/route_report.tcl flow/cell_shares.tcl
 ROUTE_INPUTS = flow/config_route.mk
+ECO_INPUTS = flow/config_route.mk flow/setup.tcl flow/eco.tcl
 FINAL_INPUTS = flow/config_route.mk flow/setup.tcl flow/final_setup.tcl flow/final_report.tcl flow/cell_shares.tcl
 
 cts: place
@@ -56,10 +59,18 @@ route: grt
 	@flow/stage.sh route $(RESULTS)/5_route.odb grt "$(SETTINGS)" $(ROUTE_INPUTS) -- \
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
+# Repair on the extracted layout with incremental routing. It writes the filled database that the final
+# stage reads, and ORFS's pipe into tee hides the tool's exit code, so the database must be new.
+eco: route
+	@flow/stage.sh eco $(RESULTS)/6_1_fill.odb route "$(SETTINGS)" $(ECO_INPUTS) -- \
+		sh -c 'rm -f $(RESULTS)/6_1_fill.odb && \
+		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -f $(RESULTS)/6_1_fill.odb'
+
 # Final database, extraction and report, then the GDS with the platform's layer map
-final: route
-	@flow/stage.sh final $(RESULTS)/6_final.gds route "$(SETTINGS)" $(FINAL_INPUTS) -- \
-		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS) do-gds'
+final: eco
+	@flow/stage.sh final $(RESULTS)/6_final.gds eco "$(SETTINGS)" $(FINAL_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
 
 PLACED := $(WORK)/placed.odb
 CHECK := openroad -no_init -exit scripts/check_floorplan.tcl

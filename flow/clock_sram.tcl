@@ -147,22 +147,56 @@ proc ::mbd::leaf_nets {clock} {
 # its latest flop stays inside; three rounds at most
 proc ::mbd::lift_leaves {clock} {
     set lifted 0
+    set raised {}
+    set refused {}
     for {set round 1} {$round <= 3} {incr round} {
         set changed 0
         dict for {net pins} [::mbd::leaf_nets $clock] {
+            if {[dict exists $refused [$net getName]]} continue
             set times [::mbd::arrivals $pins]
             if {[tcl::mathfunc::min {*}$times] >= $::mbd::flop_arrival_low} continue
             if {[tcl::mathfunc::max {*}$times] + 15.0 > $::mbd::flop_arrival_high} continue
             set driver [::mbd::driver $net]
             if {$driver eq ""} continue
             lassign [::mbd::centre [[$driver getInst] getBBox]] x y
-            insert_buffer -net [$net getName] -buffer_cell $::mbd::clock_buffer -buffer_name ${clock}_lift \
-                -location [list [expr {$x + 0.5}] $y]
+            # Only the flops go behind the lift: a net that also clocks a gate or a buffer would delay the
+            # whole branch below it
+            insert_buffer -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] -buffer_cell $::mbd::clock_buffer \
+                -buffer_name ${clock}_lift -location [list [expr {$x + 0.5}] $y]
+            lappend raised $net
             incr changed
         }
         if {$changed == 0} break
         incr lifted $changed
         estimate_parasitics -placement
+
+        # A lift that costs more than the 15 ps allowed for it comes out again
+        set dropped 0
+        foreach net $raised {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && [string match ${clock}_lift* [$inst getName]]} {
+                    set flops {}
+                    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+                        if {[::mbd::is_flop [$pin getInst]]} {
+                            lappend flops $pin
+                        }
+                    }
+                    set times [::mbd::arrivals $flops]
+                    if {[llength $times] > 0 && [tcl::mathfunc::max {*}$times] > $::mbd::flop_arrival_high} {
+                        ::mbd::bypass $inst
+                        dict set refused [$net getName] 1
+                        incr dropped
+                    }
+                }
+            }
+        }
+        set raised {}
+        if {$dropped > 0} {
+            utl::info FLW 1017 "$clock: $dropped lifts over [format %.0f $::mbd::flop_arrival_high] ps taken out again"
+            incr lifted -$dropped
+            estimate_parasitics -placement
+        }
     }
     set times [::mbd::arrivals [::mbd::flop_clock_pins $clock]]
     utl::info FLW 1016 [format "%s: %d leaves lifted, flops from %.1f to %.1f ps" $clock $lifted \

@@ -9,8 +9,8 @@ namespace eval ::mbd {
     variable sram_lead_max 40
     # Aims at the tree on placement parasitics. The first routed tree came out 16 ps earlier at the flop
     # mean and 11 ps earlier at the SRAM branch, with the flops spread 11 ps wider, so the aims sit above
-    # the routed targets.
-    variable flop_arrival_low 318
+    # the routed targets. With a low aim of 318 the earliest port register was routed at 298.1 ps.
+    variable flop_arrival_low 323
     variable flop_arrival_high 346
     variable sram_lead_aim 40
 }

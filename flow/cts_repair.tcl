@@ -1,5 +1,6 @@
 # After the tree: SRAM clock pins and root latency, constraints against the built tree, then repair at both corners
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 source flow/clock_sram.tcl
 
 # Port budgets count from the tree's mean arrival from here on

@@ -1,1 +1,152 @@
-# Engineering change rounds on the routed mbd database (not yet part of the flow)
+# Repair of the routed mbd database on extracted parasitics, incremental routing and fill
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source flow/setup.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [::mbd::block]
+
+# Extraction reads a via's resistance from the technology, which the platform's LEF leaves at zero. We set
+# the platform's own values (setRC.tcl, in ohms per cut), which the sign-off extraction uses too.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Parasitics: extracted for every routed net, placement estimates for the nets that the repairs change
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner {WC BC} {
+    read_spef -corner $corner $spef
+}
+
+proc ::mbd::eco_report {file stage} {
+    set channel [open $file a]
+    puts $channel "== $stage"
+    close $channel
+    report_worst_slack -max -digits 1 >> $file
+    report_tns -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_tns -min -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -corner WC -group_path_count 3 -endpoint_path_count 1 -format end >> $file
+    report_checks -path_delay min -corner BC -group_path_count 3 -endpoint_path_count 1 -format end >> $file
+}
+file mkdir $::mbd::reports
+set timing $::mbd::reports/eco_timing.rpt
+file delete $timing
+::mbd::eco_report $timing "extracted, before the ECO"
+puts [exec cat $timing]
+
+# What the repairs may touch: cells with their masters and places, and each net's pin count
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+    dict set pins [$net getName] [llength [$net getITerms]]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# scan_en changes only at the shift clock's 100 MHz, and sign-off's functional mode holds it, so its
+# 1 GHz setup paths in the flow's constraints stay out of the setup repair
+set_false_path -setup -from [get_ports scan_en]
+
+# Repairs. Buffer removal is off: it merges nets behind unchanged cells, whose old wires would stay.
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin 8 -skip_buffer_removal -verbose
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
+set_dont_use $delay_cells
+::mbd::buffer_scan_ports
+
+# Legalisation moves only new and resized cells
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell, or with other pins than before, loses its wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 1101 "ECO: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+
+# The router can stop in pin access (DRT-1231) on a pin of a net that the ECO did not touch. Those nets lose
+# their wires too, and the router runs again.
+set drc_report $::mbd::reports/eco_drc.rpt
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
+    set stuck 0
+    foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s]+) \(} $message] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {/ \\/} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stuck
+        }
+    }
+    if {$stuck == 0 || $attempt == 3} {
+        utl::error FLW 1102 "ECO detailed routing failed: $message"
+    }
+    utl::warn FLW 1103 "ECO detailed routing stopped in pin access, $stuck more nets routed again"
+}
+if {![design_is_routed]} {
+    utl::error FLW 1104 "the ECO left unrouted nets"
+}
+
+# Fill, supplies of the new cells, and the result for the final stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+::mbd::eco_report $timing "after the ECO, with the changed nets estimated"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -102,6 +102,7 @@ foreach {index clock members} $chains {
         [::mbd::name [lindex $members 0]] [::mbd::name [lindex $members end]]]
 }
 close $report
+::mbd::buffer_scan_ports
 utl::info FLW 972 "stitched [expr {[llength $chains] / 3}] scan chains, [llength [dict get $flops clk_core]] flops on clk_core, [llength [dict get $flops clk_fab]] on clk_fab"
 
 ::mbd::require_constrained "scan stitching"

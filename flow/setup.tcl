@@ -1,6 +1,6 @@
 # mbd flow settings and helpers, shared by the hooks and scripts/check_floorplan.tcl
 namespace eval ::mbd {
-    variable reports build/mbd/reports
+    variable reports [expr {[info exists ::env(MBD_WORK)] ? "$::env(MBD_WORK)/reports" : "build/mbd/reports"}]
 
     # Outline
     variable utilization 0.52
@@ -164,4 +164,68 @@ proc ::mbd::band_west {} {
     lassign [::mbd::core_box] x0 y0 x1 y1
     lassign [::mbd::band_geometry] width height band_width band_height
     return [expr {$x0 + [::mbd::snap [expr {$x1 - $band_width - $x0}] 0.054]}]
+}
+
+# A buffer between each scan port and its logic. The chains are stitched after the flow buffers the ports,
+# and the repairs may leave a port on a bare flop pin, so the stitching and the ECO both call this.
+proc ::mbd::buffer_scan_ports {} {
+    set block [::mbd::block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    lassign [::mbd::core_box] x0 y0 x1 y1
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$direction eq "in"} {
+            set bare 0
+            foreach iterm $loads {
+                if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    incr bare
+                }
+            }
+            if {$bare == 0} continue
+        } else {
+            if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        }
+
+        set buffer [odb::dbInst_create $block $master scan_${direction}_port_buffer_$index]
+        set inner [odb::dbNet_create $block scan_${direction}_port_net_$index]
+        if {$direction eq "in"} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+
+        # Next to the pin, inside the core; legalisation moves it onto a row
+        set box [$bterm getBBox]
+        set x [::mbd::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [::mbd::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {min(max($x, $x0 + 1.0), $x1 - 2.0)}]
+        set y [expr {min(max($y, $y0 + 1.0), $y1 - 2.0)}]
+        $buffer setLocation [::mbd::dbu $x] [::mbd::dbu $y]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    if {$added > 0} {
+        global_connect
+    }
+    utl::info FLW 975 "$added scan ports buffered"
+    return $added
 }

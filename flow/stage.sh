@@ -14,7 +14,7 @@ while [ "$1" != "--" ]; do
 done
 shift
 
-stamps=build/mbd/stamps
+stamps=${MBD_WORK:-build/mbd}/stamps
 mkdir -p "$stamps"
 if [ -n "$upstream" ] && [ ! -f "$stamps/$upstream" ]; then
     echo "$stage: stage $upstream has not run" >&2

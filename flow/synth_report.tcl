@@ -21,15 +21,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-file mkdir build/mbd/reports
-set report [open build/mbd/reports/synth_cells.rpt w]
+set reports [expr {[info exists ::env(MBD_WORK)] ? "$::env(MBD_WORK)/reports" : "build/mbd/reports"}]
+file mkdir $reports
+set report [open $reports/synth_cells.rpt w]
 puts $report [format "%-24s %10d" standard_cells $cells]
 puts $report [format "%-24s %10.1f" standard_cell_area_um2 $cell_area]
 puts $report [format "%-24s %10d" macros $macros]
 puts $report [format "%-24s %10.1f" macro_area_um2 $macro_area]
 puts $report [format "%-24s %10.1f" slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]]
 close $report
-puts [exec cat build/mbd/reports/synth_cells.rpt]
+puts [exec cat $reports/synth_cells.rpt]
 
 if {$slvt > 0.25 * $cells} {
     utl::error FLW 910 "SLVT cells are [expr {100 * $slvt / $cells}]% of the netlist, above 25%"
