@@ -59,18 +59,18 @@ route: grt
 	@flow/stage.sh route $(RESULTS)/5_route.odb grt "$(SETTINGS)" $(ROUTE_INPUTS) -- \
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
-# Repair on the extracted layout with incremental routing. It writes the filled database that the final
-# stage reads, and ORFS's pipe into tee hides the tool's exit code, so the database must be new.
-eco: route
-	@flow/stage.sh eco $(RESULTS)/6_1_fill.odb route "$(SETTINGS)" $(ECO_INPUTS) -- \
-		sh -c 'rm -f $(RESULTS)/6_1_fill.odb && \
-		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		test -f $(RESULTS)/6_1_fill.odb'
-
 # Final database, extraction and report, then the GDS with the platform's layer map
-final: eco
-	@flow/stage.sh final $(RESULTS)/6_final.gds eco "$(SETTINGS)" $(FINAL_INPUTS) -- \
-		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds'
+final: route
+	@flow/stage.sh final $(RESULTS)/6_final.gds route "$(SETTINGS)" $(FINAL_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS) do-gds'
+
+# Repair on the extracted layout with incremental routing, into a database of its own. It is not part of the
+# chain yet: its detailed routing takes up every guide of the design again instead of the changed nets.
+eco: route
+	@flow/stage.sh eco $(RESULTS)/5_4_eco.odb route "$(SETTINGS)" $(ECO_INPUTS) -- \
+		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && \
+		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -f $(RESULTS)/5_4_eco.odb'
 
 PLACED := $(WORK)/placed.odb
 CHECK := openroad -no_init -exit scripts/check_floorplan.tcl
@@ -111,20 +111,23 @@ REPORTS := $(WORK)/reports
 .PHONY: signoff signoff-run clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad \
 	check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad
 
+# A release run adds SIGNOFF_ARGS=--record, whose figures runs/signoff.csv then keeps
+SIGNOFF_ARGS ?=
+
 signoff-run: final
-	signoff run signoff/mbd.toml -D work=$(WORK) -j 8
+	signoff run signoff/mbd.toml -D work=$(WORK) -j 8 $(SIGNOFF_ARGS)
 
 clock-report: final
-	scripts/clock_report
+	scripts/clock_report --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --report $(REPORTS)/clock_report.txt
 
 clock-report-bad: final
-	@if scripts/clock_report --patch tests/cases/late_clock_pin.tcl --report $(REPORTS)/clock_report_bad.txt \
+	@if scripts/clock_report --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --patch tests/cases/late_clock_pin.tcl --report $(REPORTS)/clock_report_bad.txt \
 		> $(REPORTS)/clock_report_bad.log 2>&1; then echo "clock-report-bad: a late clock pin passed" >&2; exit 1; fi
 	@grep "MISS SS func clk_core: insertion" $(REPORTS)/clock_report_bad.txt
 	@echo "clock-report-bad: failed as expected"
 
 hold-buffers: final
-	scripts/hold_buffers
+	scripts/hold_buffers $(FINAL_DB)
 
 hold-buffers-bad: final
 	@if scripts/hold_buffers $(FINAL_DB) tests/cases/heavy_hold_repair.tcl > $(REPORTS)/hold_buffers_bad.log 2>&1; then \
@@ -133,7 +136,7 @@ hold-buffers-bad: final
 	@echo "hold-buffers-bad: failed as expected"
 
 vt-share: final
-	scripts/vt_share
+	scripts/vt_share $(FINAL_DB)
 
 vt-share-bad: final
 	@if scripts/vt_share $(FINAL_DB) tests/cases/slvt_heavy.tcl > $(REPORTS)/vt_share_bad.log 2>&1; then \

@@ -149,4 +149,4 @@ global_connect
 check_placement
 
 ::mbd::eco_report $timing "after the ECO, with the changed nets estimated"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
