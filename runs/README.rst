@@ -107,3 +107,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 7,126
      - 007_first_route_and_signoff.rst
+   * - 008
+     - commit b2fc736
+     - GDS, make signoff from a clean checkout
+     - -24.1
+     - -0.39
+     - +2.9
+     - 0
+     - 0
+     - 7,068
+     - 008_clean_signoff.rst

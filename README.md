@@ -10,44 +10,45 @@ streams all of it to the telemetry DMA. Control is an AHB-Lite slave on the
 fabric clock. The block is hardened flat in ASAP7 at 1.0 GHz at the SS corner
 (0.63 V, 100 C), with 22 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed database of run 004, drawn by
-`scripts/layout_picture.py`: the ring band of 16 macros in
-the north-east with its four slice channels, the west column, and the south
-strip with the sketch and log macro pairs.
+The picture is the routed layout of run 008, drawn by
+`scripts/layout_picture.py` with the macros and the M3 signal wires only:
+the ring band of 16 macros in the north-east with its four slice channels,
+the west column, and the south strip with the sketch and log macro pairs.
 
 ## Targets and results
 
 The block is one flat level, so sign-off's timing is the flat timing of the
-whole block. The RTL is frozen at commit b2fc736 (see the plan's floorplan
-section for the areas and outline at freeze). Layout figures come from run
-007 (the RTL of b2fc736 and the flow of commit 2cf8eb6, `runs/007_first_route_and_signoff.rst`),
-the first layout taken to GDS, and its whole sign-off run. Bench, coverage
-and mutant figures come from `signoff run --only bench,coverage,mutants` at
-commit 3f7aef8.
+whole block. The RTL is frozen at commit b2fc736 (the plan's floorplan
+section gives the areas and outline at freeze). Layout figures come from
+run 008 (`runs/008_clean_signoff.rst`): `make signoff` from a clean checkout
+of commit 8cc883b, on the RTL of b2fc736, with its whole sign-off run in
+both modes. Bench, coverage and mutant figures come from that run too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| standard cells | about 50,000 | 50,435 synthesized, 53,238 routed | run 007 |
-| SRAM macros | 22 | 22 (18 fakeram_256x64, 4 fakeregfile_128x64) | run 007 |
+| standard cells | about 50,000 | 50,435 synthesized, 52,758 routed | run 008 |
+| SRAM macros | 22 | 22 (18 fakeram_256x64, 4 fakeregfile_128x64) | run 008 |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 | run 001 |
-| setup at SS, clk_core 1.0 ns | >= 0 | -22.1 ps, 23 endpoints (topk tree) | run 007, sign-off `slack` |
-| hold at SS and FF | >= 0 | -1.1 ps at FF on an SRAM data input, 2 endpoints | run 007, sign-off `slack` |
+| setup at SS, clk_core 1.0 ns | >= 0 | -24.1 ps, 57 endpoints in the topk tree's first level, TNS -0.389 ns | run 008, sign-off `slack` |
+| hold at SS and FF | >= 0 | +2.9 ps | run 008, sign-off `slack` |
 | row and descriptor throughput | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, workload run |
 | export throughput | near 1,000 beats per 1,000 cycles | 1,000 | bench, workload run |
 | trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles, checked at the ports | bench, workload run |
-| coverage | 90% of lines and branches | 99.7% and 99.6% | sign-off `coverage`, commit 3f7aef8 |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one survivor (see below) | sign-off `mutants`, commit 3f7aef8 |
-| outline | 1.6:1 at 52% starting utilization | die 250.614 x 156.600 um (1.600:1), core at 52.0% of the synthesized area, 54.9% routed | run 007 |
-| SLVT share | at most 25% of cells | 1.81% | run 007, `scripts/vt_share` |
-| clock insertion and skew | 350 ps and 80 ps | insertion 343.7 ps, skew 68.0 ps at SS over flops and SRAM pins; SRAM pins 35.6 ps ahead; port registers from 298.1 ps (rule 300 to 350) | run 007, `scripts/clock_report` |
-| hold-buffer area | under 10% of cell area | 3.22% | run 007, `scripts/hold_buffers` |
-| clock slew | 60 ps at TT | 72.3 ps on 28 flop clock pins | run 007, sign-off `clocks` |
-| static IR drop | 2% per rail | 2.27% VDD, 2.21% VSS | run 007, sign-off `ir` |
-| DRC, LVS | clean | 0 and clean (asap7 has no antenna rules) | run 007, sign-off `drc`, `lvs` |
-| scan shift | every chain | 17 of 17 chains pass (433 or 434 flops on clk_core, 84 on clk_fab) | run 007, `scripts/scan_sim` |
-| reset to known outputs | every control output | pass | run 007, `scripts/reset_sim` |
+| coverage | 90% of lines and branches | 99.7% and 99.6% | run 008, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one survivor (see below) | run 008, sign-off `mutants` |
+| outline | 1.6:1 at 52% starting utilization | die 250.614 x 156.600 um (1.600:1), core 38,371 um2, 52.0% of the synthesized area | run 008, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 1.39% | run 008, `scripts/vt_share` |
+| clock insertion and skew | 350 ps and 80 ps | 345.0 ps and 63.8 ps at SS over flops and SRAM pins, 237.5 and 49.6 ps at FF; port registers 305.8 to 328.9 ps | run 008, `scripts/clock_report` |
+| SRAM clock lead | 35 to 40 ps ahead of the flop mean | 33.1 ps at SS | run 008, `scripts/clock_report` |
+| hold-buffer area | under 10% of cell area | 2.90% | run 008, `scripts/hold_buffers` |
+| clock slew, signal slew | 60 ps at TT on clock pins, 320 ps | 43.0 ps on clock pins at TT; no pin over the signal limit | run 008, sign-off `clocks`, `electrical` |
+| static IR drop | 2% per rail | 1.13% on VDD, 1.92% on VSS (at a clock buffer) | run 008, sign-off `ir` |
+| DRC, LVS | clean | 0 and clean (asap7 has no antenna rules or LVS deck; sign-off traced metal to the cells' pins) | run 008, sign-off `drc`, `lvs` |
+| scan shift | every chain | 17 of 17 chains pass (433 or 434 flops on clk_core, 84 on clk_fab) | run 008, `scripts/scan_sim` |
+| reset to known outputs | every control output | pass | run 008, `scripts/reset_sim` |
+| power | | 190.6 mW at TT on the workload run | run 008, sign-off `power` |
 
 ## Status
 
@@ -58,24 +59,26 @@ on the planned floorplan with scan flops swapped and stitched into 17
 chains, the sign-off configuration with its crossing, scan and allow
 entries, and the project's own checks of the final layout (clock report,
 hold-buffer and SLVT shares, floorplan, scan shift and four-state reset),
-each with bad cases that it rejects.
+each with bad cases that it rejects. The whole sign-off run of run 008
+passes every check but setup.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- Run 007 missed setup by 22.1 ps, hold by 1.1 ps, the clock slew limit at
-  TT, the 320 ps slew limit on 19 pins, the 2% drop limit, buffers on five
-  scan ports and the 300 ps floor of the port registers. The flow of commit
-  b3b8eca answers each (a denser grid, scan port buffers, wide clock leaves
-  cut, a later low aim and a slew margin), and has not yet been routed.
-- The ECO stage (`make eco`, `flow/eco.tcl`) repairs the extracted layout,
-  but its detailed routing takes up every guide of the design again, so it
-  is not part of the chain.
+- Setup at SS misses by 24.1 ps on 57 endpoints of the topk tree's first
+  level. The ECO stage (`make eco`, `flow/eco.tcl`) repairs the extracted
+  layout to +8.1 ps in its own estimate, but its detailed routing takes up
+  every guide of the design again (830,670 violations at 40% of its first
+  iteration on the run 007 layout), so it is not part of the chain.
+- The SRAM clock pins are 33.1 ps ahead of the flop mean at SS, short of the
+  plan's 35 to 40 ps.
+- The locked limits plan 100,000 cells where the specification plans about
+  50,000, so sign-off's size check would pass up to 150,000.
 - The one surviving mutant (the export's last-beat tag stuck at 1 in its
   pipeline) changes the tag only in a cycle in which the tag's valid bit is
   cleared, so by our reading it cannot reach a port. That reading is not
   proved.
-- `signoff/pending` lists every open sign-off item with its figure. The
-  design is not signed off.
+
+The design is not signed off.
 
 ## Use
 
