@@ -90,7 +90,9 @@ faults that we found while writing the specification and the RTL.
        taps, the window split as flops 35 ps, SRAMs 35 to 40 ps early and
        5 ps margin.
      - Clock report per sink class at SS and FF and the hold-buffer share,
-       both project scripts after the clock tree (not run yet).
+       both project scripts on the final layout. Run 008: skew 63.8 ps at
+       SS and 49.6 ps at FF over flops and SRAM pins, hold buffers 2.90%,
+       SRAM pins 33.1 ps ahead at SS (short of 35, listed as pending).
    * - R9
      - medium
      - The south strip was 68 to 78% full after growth, with 19 um under the
@@ -104,8 +106,9 @@ faults that we found while writing the specification and the RTL.
        only the ring band.
      - The dense mesh covers every macro, and the drop is read at each
        macro's supply pins.
-     - Sign-off ``ir`` with the drop at each macro's supply pins (not run
-       yet).
+     - Sign-off ``ir``. Run 007 read 2.27% at a sketch macro under one or
+       two M5 straps; with M5 at 2.7 um and M8 and M9 at 10.8 um run 008
+       read 1.13% on VDD and 1.92% on VSS.
    * - S1
      - medium
      - The tree may land at 250 ps while the neighbours are built to 350 ps.
@@ -115,8 +118,10 @@ faults that we found while writing the specification and the RTL.
      - The port registers' clock arrival is kept between 300 and 350 ps at
        SS, and the port paths are timed again against a virtual clock with
        the neighbours' latency.
-     - Project timing check after the clock tree (not built yet; in the
-       plan's clock section).
+     - ``scripts/clock_report`` fails a port register outside 300 to 350 ps
+       at SS. Run 008: 305.8 to 328.9 ps in func. The port paths are timed
+       against our own mean arrival only; timing them again against the
+       neighbours' 350 ps has not been done.
    * - S2
      - high
      - A core reset alone cleared the core's request detector while the fab
