@@ -71,6 +71,9 @@ Open (each stands in `signoff/pending` with its figure):
   iteration on the run 007 layout), so it is not part of the chain.
 - The SRAM clock pins are 33.1 ps ahead of the flop mean at SS, short of the
   plan's 35 to 40 ps.
+- Review row S1: the port registers arrive inside 300 to 350 ps, but the
+  port paths are timed only against our own mean arrival, not yet again
+  against the neighbours' 350 ps.
 - The locked limits plan 100,000 cells where the specification plans about
   50,000, so sign-off's size check would pass up to 150,000.
 - The one surviving mutant (the export's last-beat tag stuck at 1 in its
