@@ -20,8 +20,11 @@ the west column, and the south strip with the sketch and log macro pairs.
 ## Targets and results
 
 The block is one flat level, so sign-off's timing is the flat timing of the
-whole block. The RTL is frozen at commit b2fc736 (the plan's floorplan
-section gives the areas and outline at freeze). Layout figures come from
+whole block. The RTL is frozen at commit b2fc736: its synthesis gave
+50,435 standard cells of 6,196.6 um2 and 22 macros of 13,763.9 um2, and 52%
+starting utilization at 1.6:1 gives a die of 250.614 x 156.600 um
+(39,246 um2) around a core of 248.454 x 154.440 um (38,371 um2). A later RTL
+change needs a reason from a report, a review or a failing test. Layout figures come from
 run 008 (`runs/008_clean_signoff.rst`): `make signoff` from a clean checkout
 of commit 8cc883b, on the RTL of b2fc736, with its whole sign-off run in
 both modes. Bench, coverage and mutant figures come from that run too.
