@@ -91,3 +91,7 @@ buffer; the case now follows assigns, and fails with "ends on synchronizer
 stage" on the netlists of both runs 007 and 008. The other three bad scan
 netlists and the bad reset netlist failed with their messages, and the
 scan shift and reset simulations passed.
+
+The whole sign-off run was then repeated on this layout from commit efc96c3
+(with the pending list above and the run's record): ``SIGNOFF OPEN mbd (not
+signed off): 28 passed; open: slack``, lock and record included.

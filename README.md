@@ -63,7 +63,8 @@ chains, the sign-off configuration with its crossing, scan and allow
 entries, and the project's own checks of the final layout (clock report,
 hold-buffer and SLVT shares, floorplan, scan shift and four-state reset),
 each with bad cases that it rejects. The whole sign-off run of run 008
-passes every check but setup.
+passes every check but setup; repeated on the same layout from commit
+efc96c3 it reads `SIGNOFF OPEN` (28 passed, slack open).
 
 Open (each stands in `signoff/pending` with its figure):
 
