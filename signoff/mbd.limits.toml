@@ -1,7 +1,9 @@
 # MBD: the microburst detector of one packet pipe, hardened flat in ASAP7
 kind = "block"
 kit = "asap7"
-cells = 100000                  # a ceiling at twice the planned 50,000 cells
+# Size: a ceiling at twice the estimate of about 50,000 cells, because synthesis settings alone move
+# the count by half; the estimate itself is compared with the synthesized count in the README
+cells = 100000
 
 [limits]
 ir_drop_pct = 2.0               # on each rail
@@ -85,3 +87,9 @@ min = 1000
 [[goal]]
 figure = "bench_descriptors_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 250.614 x 156.600 um (1.6:1) at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 39245.0
+max = 39247.5
