@@ -170,8 +170,19 @@ scan-sim-bad reset-sim-bad: final
 		echo "$$case: failed with $$expect"; \
 	done
 
+# The topk table after its post-freeze tree change, against the table at freeze; the bad case moves a tie
+.PHONY: topk-equiv topk-equiv-bad
+topk-equiv:
+	scripts/topk_equiv --work $(WORK)/topk_equiv
+
+topk-equiv-bad:
+	@if scripts/topk_equiv --patch tests/cases/topk_equiv_tie_to_right.sed --work $(WORK)/topk_equiv_bad \
+		> $(WORK)/topk_equiv_bad.log 2>&1; then echo "topk-equiv-bad: a changed tie passed" >&2; exit 1; fi
+	@grep "FAIL, not shown equivalent" $(WORK)/topk_equiv_bad.log
+	@echo "topk-equiv-bad: failed as expected"
+
 # The whole sign-off run and every project check, each run to its end
-SIGNOFF_STEPS := signoff-run check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
+SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
 	vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 signoff: final

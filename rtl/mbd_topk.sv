@@ -41,37 +41,38 @@ module mbd_topk
 
   // Smallest of four in one compare level: all six pairs side by side, then a one-hot pick.
   // The first stage starts from the gated entry flops, where two compares in a row missed 1 ns.
-  function automatic logic [NODE_WIDTH-1:0] smallest(input logic [NODE_WIDTH-1:0] node [4]);
-    logic [31:0]           key [4];
-    logic                  below_01;
-    logic                  below_02;
-    logic                  below_03;
-    logic                  below_12;
-    logic                  below_13;
-    logic                  below_23;
+  // The key of an entry is its count when valid and 0 when not, but the compares take the raw counts
+  // and the valid bits join only at their ends: with the count masked ahead of the compares, each
+  // valid bit drove all 32 mask gates of its entry in front of six 32-bit compares, and that path
+  // missed setup at SS after routing. "Key j below key i" decomposes exactly as
+  //   valid_i && (valid_j ? count_j < count_i : count_i != 0),
+  // so ties, and the zero key of an invalid entry, come out as before.
+  function automatic logic [NODE_WIDTH-1:0] smallest(input logic [3:0] valid, input logic [31:0] count [4],
+                                                      input logic [TABLE_INDEX_WIDTH-1:0] index [4]);
+    logic [3:0]            nonzero;
+    logic [3:0]            below [4];
     logic [3:0]            wins;
     logic [NODE_WIDTH-1:0] result;
 
     for (int i = 0; i < 4; i++) begin
-      key[i] = node[i][NODE_WIDTH-1:TABLE_INDEX_WIDTH];
+      nonzero[i] = |count[i];
     end
 
-    // below_ij: node j is strictly smaller than node i
-    below_01 = key[1] < key[0];
-    below_02 = key[2] < key[0];
-    below_03 = key[3] < key[0];
-    below_12 = key[2] < key[1];
-    below_13 = key[3] < key[1];
-    below_23 = key[3] < key[2];
+    // below[i][j]: the key of node j is strictly smaller than the key of node i
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        below[i][j] = valid[i] && (valid[j] ? count[j] < count[i] : nonzero[i]);
+      end
+    end
 
-    wins[0] = !below_01 && !below_02 && !below_03;
-    wins[1] = below_01 && !below_12 && !below_13;
-    wins[2] = below_02 && below_12 && !below_23;
-    wins[3] = below_03 && below_13 && below_23;
+    wins[0] = !below[0][1] && !below[0][2] && !below[0][3];
+    wins[1] = below[0][1] && !below[1][2] && !below[1][3];
+    wins[2] = below[0][2] && below[1][2] && !below[2][3];
+    wins[3] = below[0][3] && below[1][3] && below[2][3];
 
     result = '0;
     for (int i = 0; i < 4; i++) begin
-      result = result | ({NODE_WIDTH{wins[i]}} & node[i]);
+      result = result | ({NODE_WIDTH{wins[i]}} & {valid[i] ? count[i] : 32'd0, index[i]});
     end
     return result;
   endfunction
@@ -90,7 +91,6 @@ module mbd_topk
   logic [TOP_ENTRIES-1:0] load;
   logic [8*GROUPS-1:0]    group_load;
 
-  logic [NODE_WIDTH-1:0]  tree_input [4*LEVEL1];
   logic [NODE_WIDTH-1:0]  tree_level1 [LEVEL1];
   logic [NODE_WIDTH-1:0]  tree_level1_padded [4*LEVEL2];
   logic [NODE_WIDTH-1:0]  tree_level2 [LEVEL2];
@@ -179,19 +179,28 @@ module mbd_topk
     end
   end
 
-  // Min tree keys, 0 for an invalid entry; padding nodes are all ones and lose every tie
+  // Min tree inputs: valid bit, count and index of each entry; padding nodes are valid with all-ones
+  // count and index, so they lose every tie
+  logic [4*LEVEL1-1:0]          tree_valid;
+  logic [31:0]                  tree_count [4*LEVEL1];
+  logic [TABLE_INDEX_WIDTH-1:0] tree_index [4*LEVEL1];
+
   for (genvar i = 0; i < 4 * LEVEL1; i++) begin : g_tree_input
     if (i < TOP_ENTRIES) begin : g_entry
-      assign tree_input[i] = {entry_valid[i] ? entry_count[i] : 32'd0, TABLE_INDEX_WIDTH'(i)};
+      assign tree_valid[i] = entry_valid[i];
+      assign tree_count[i] = entry_count[i];
+      assign tree_index[i] = TABLE_INDEX_WIDTH'(i);
     end else begin : g_padding
-      assign tree_input[i] = '1;
+      assign tree_valid[i] = 1'b1;
+      assign tree_count[i] = '1;
+      assign tree_index[i] = '1;
     end
   end
 
   // Three stages of four to one
   for (genvar i = 0; i < LEVEL1; i++) begin : g_tree_level1
     always_ff @(posedge clk) begin
-      tree_level1[i] <= smallest(tree_input[4*i +: 4]);
+      tree_level1[i] <= smallest(tree_valid[4*i +: 4], tree_count[4*i +: 4], tree_index[4*i +: 4]);
     end
   end
 
