@@ -120,7 +120,18 @@ module mbd_flowlog
     log_rd_data <= bank_data[read_bank];
   end
 
+  // Checks hold from the first reset on, since the state before it is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The export reads the log only after the last counted descriptor is written
-  assert property (@(posedge clk) disable iff (reset) !(write_valid && read_valid));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(write_valid && read_valid));
+`endif
 
 endmodule

@@ -144,10 +144,21 @@ module mbd_sketch (
     estimate <= minimum4;
   end
 
+  // Checks hold from the first reset on, since the state before it is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Clearing and counting never overlap, since clearing follows an arm and counting needs post-trigger
-  assert property (@(posedge clk) disable iff (reset) !(clear_valid && valid4));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(clear_valid && valid4));
 
   // The counters of a descriptor sampled at edge d+1 are written at edge d+5
-  assert property (@(posedge clk) disable iff (reset) valid4 == $past(count_valid, 3));
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) valid4 == $past(count_valid, 3));
+`endif
 
 endmodule
