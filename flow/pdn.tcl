@@ -27,5 +27,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The SRAMs' supply stripes run on M4 under the M5 straps
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells [list $::mbd::ram_master $::mbd::regfile_master] \
-    -halo [list $::mbd::halo_x $::mbd::halo_y $::mbd::halo_x $::mbd::halo_y]
+    -halo [list $::mbd::halo_x $::mbd::pdn_halo_y $::mbd::halo_x $::mbd::pdn_halo_y]
 add_pdn_connect -grid rams -layers {M4 M5}

@@ -2,10 +2,12 @@
 namespace eval ::mbd {
     variable reports [expr {[info exists ::env(MBD_WORK)] ? "$::env(MBD_WORK)/reports" : "build/mbd/reports"}]
 
-    # Outline
+    # Outline: fixed at RTL freeze (commit b2fc736), where 52% starting utilization of the synthesized area
+    # (6,196.6 um2 of cells and 13,763.9 um2 of macros) at 1.6:1 gave this core. Later RTL keeps it.
     variable utilization 0.52
     variable aspect 1.6
     variable margin 1.08
+    variable core_size {248.454 154.440}
 
     # Regions: ring band against the north and east core edges, the west column beside it, the south strip below it
     variable channel 15.0
@@ -13,6 +15,10 @@ namespace eval ::mbd {
     variable mid_gap 2.16
     variable halo_x 0.324
     variable halo_y 1.08
+    # The core grid keeps only half a row from the macros: at the full halo, the rail on the halo's edge under
+    # each ring macro lost its vias to M5 and fed its row sideways, which put the worst VSS drop (1.92%, run 008)
+    # on a clock buffer in that row
+    variable pdn_halo_y 0.27
 
     # Ring band orientation by row and by side of the channel (pins face the channel)
     variable ring_orient {north {left R180 right MX} south {left MY right R0}}
