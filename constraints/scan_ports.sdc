@@ -23,6 +23,13 @@ if {$mbd_mode ne "func"} {
     set_input_delay {*}$outside_core -max $core_budget [get_ports scan_en]
     set_input_delay {*}$outside_core -min 0 [get_ports scan_en]
 }
+# The flow runs at the functional clocks with scan_en free, so its setup repair would meet scan_en at 1 GHz:
+# in run 008 those paths (into 7,000 SE pins) led every stage's report at -78 ps and took the global-route
+# repair's time. scan_en moves only in test, where sign-off's shift mode times it at the 10 ns shift clock
+# and the functional mode holds it at 0. So the flow leaves its setup paths out and keeps its hold paths.
+if {$mbd_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # test_mode holds still through a test, so the flow gives its paths into the reset logic the whole period
 if {$mbd_mode eq "flow"} {
