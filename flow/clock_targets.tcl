@@ -12,5 +12,8 @@ namespace eval ::mbd {
     # the routed targets. With a low aim of 318 the earliest port register was routed at 298.1 ps.
     variable flop_arrival_low 323
     variable flop_arrival_high 346
-    variable sram_lead_aim 40
+    # The lead is built on placement parasitics within 2 ps of its aim. Routed, run 008 lost 6.9 ps of it
+    # (aim 40, 33.1 ps at SS): the SRAM branch's long trunk gains more wire delay than the flop leaves. An aim
+    # of 44 puts the routed lead near 37, the middle of the plan's 35 to 40.
+    variable sram_lead_aim 44
 }

@@ -11,5 +11,8 @@ export POST_CTS_TCL = $(MBD_FLOW)/cts_repair.tcl
 # 15 ps worse in hold than global route had. A larger hold margin (15 and 25 ps) put delay cells on nets
 # shared with setup-critical paths (an HB4xp67 of 127 ps after u_sketch/sum4[1][29], -62 ps at
 # u_sketch/estimate[2]), so hold keeps 10 ps.
-export SETUP_SLACK_MARGIN = 10
+# Setup: run 008 lost 24.2 ps from the tree stage (+0.06 ps on estimated parasitics) to sign-off (-24.1 ps)
+# on its worst functional path, so repair after the tree and at global route aims 25 ps above zero (plan,
+# section on timing margins).
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
