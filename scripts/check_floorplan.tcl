@@ -42,9 +42,20 @@ set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 result outline [expr {abs($ratio / $::mbd::aspect - 1.0) <= 0.02}] \
     [format "die %.2f x %.2f um, %.3f:1 against %.1f:1" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio $::mbd::aspect]
 
-# Utilization, for the record
+# Cell utilization of this database, for the record
+# Fill, decap, tap and end-cap cells are left out, as they are from the starting utilization that sized the core.
+# The clock tree and the repair buffers stay in, so the figure grows with each stage after placement.
+proc physical_only {master} {
+    if {[string match "ENDCAP*" [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+        return 1
+    }
+    return [regexp {^(FILLER|DECAP|TAPCELL|PHY_EDGE)} [$master getName]]
+}
+
 set cell_area 0.0
 set macro_area 0.0
+set logic_count 0
+set physical_count 0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -53,14 +64,20 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+        continue
+    }
+    lappend cells $inst
+    if {[physical_only $master]} {
+        incr physical_count
     } else {
         set cell_area [expr {$cell_area + $area}]
-        lappend cells $inst
+        incr logic_count
     }
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-result utilization 1 [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+result utilization 1 [format "%.1f%% cell utilization of %s (%d cells of %.0f um2 and %d macros of %.0f um2 in a core of %.0f um2, %d fill, decap and tap cells left out)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] [file tail $database] $logic_count $cell_area \
+    [llength $macros] $macro_area $core_area $physical_count]
 
 # Macros: placed, inside the core, apart, and no cell inside a halo
 set bad {}
