@@ -7,16 +7,17 @@ module reset_sim_tb;
   localparam real FAB_PERIOD = 2.5;
   localparam real FAB_OFFSET = 0.37;
 
-  // Both resets from time 0 for at least 8 fab cycles. rst_core_n goes high between clock edges,
-  // ahb_hresetn just after a fab edge, as AHB releases it.
+  // The asserted resets are low from time 0 for at least 8 fab cycles, and a reset that is not asserted is
+  // high from time 0. rst_core_n goes high between clock edges, ahb_hresetn just after a fab edge, as AHB
+  // releases it.
   localparam real CORE_RELEASE = 20.63;
   localparam int  FAB_RELEASE_EDGE = 9;
   localparam real END_TIME = 100.0;
 
   logic        clk_core = 1'b0;
   logic        clk_fab = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        ahb_hresetn = 1'b0;
+  logic        rst_core_n;
+  logic        ahb_hresetn;
   wire         exp_valid;
   wire         exp_last;
   wire  [63:0] exp_data;
@@ -29,6 +30,7 @@ module reset_sim_tb;
   int          core_edges = 0;
   int          fab_edges = 0;
   string       trace_file;
+  string       resets;
 
   // Functional inputs idle: no row, no descriptor, DMA ready, no AHB transfer
   mbd dut (
@@ -71,12 +73,20 @@ module reset_sim_tb;
     forever #(FAB_PERIOD / 2) clk_fab = !clk_fab;
   end
 
+  // +resets=both, core or fab
   initial begin
     if (!$value$plusargs("trace=%s", trace_file)) $fatal(1, "no +trace");
+    if (!$value$plusargs("resets=%s", resets) || !(resets == "both" || resets == "core" || resets == "fab"))
+      $fatal(1, "no +resets=both|core|fab");
+    rst_core_n = resets == "fab";
+    ahb_hresetn = resets == "core";
     trace = $fopen(trace_file, "w");
-    #(CORE_RELEASE);
-    rst_core_n = 1'b1;
-    $fdisplay(trace, "release rst_core_n %0.3f", $realtime);
+    $fdisplay(trace, "resets %s", resets);
+    if (resets != "fab") begin
+      #(CORE_RELEASE);
+      rst_core_n = 1'b1;
+      $fdisplay(trace, "release rst_core_n %0.3f", $realtime);
+    end
   end
 
   // Outputs at the end of each cycle, just before the edge, with the pin levels that edge samples
@@ -90,7 +100,7 @@ module reset_sim_tb;
     $fdisplay(trace, "fab %0d %0.3f %b %b %b %b %b %b %b", fab_edges, $realtime, ahb_hresetn, ahb_hreadyout,
               ahb_hresp, irq, ahb_hrdata, scan_out[16], rst_core_n);
     fab_edges++;
-    if (fab_edges == FAB_RELEASE_EDGE) begin
+    if (fab_edges == FAB_RELEASE_EDGE && resets != "core") begin
       #0.1 ahb_hresetn = 1'b1;
       $fdisplay(trace, "release ahb_hresetn %0.3f", $realtime);
     end
