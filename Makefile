@@ -43,7 +43,7 @@ CTS_INPUTS = flow/config_cts.mk flow/setup.tcl flow/flow.sdc $(wildcard constrai
 	flow/clock_targets.tcl flow/clock_leaves.tcl flow/clock_sram.tcl flow/cts_repair.tcl flow/cell_shares.tcl
 GRT_INPUTS = flow/config_route.mk flow/setup.tcl flow/route_report.tcl flow/cell_shares.tcl
 ROUTE_INPUTS = flow/config_route.mk
-ECO_INPUTS = flow/config_route.mk flow/setup.tcl flow/eco.tcl
+ECO_INPUTS = flow/config_route.mk flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/flow.sdc $(wildcard constraints/*.sdc)
 FINAL_INPUTS = flow/config_route.mk flow/setup.tcl flow/final_setup.tcl flow/final_report.tcl flow/cell_shares.tcl
 
 cts: place
@@ -54,23 +54,24 @@ grt: cts
 	@flow/stage.sh grt $(RESULTS)/5_1_grt.odb cts "$(SETTINGS)" $(GRT_INPUTS) -- \
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_1_grt'
 
-# Detailed routing and fill cells
+# Detailed routing and fill cells, kept as 5_3_routed for the ECO stage
 route: grt
-	@flow/stage.sh route $(RESULTS)/5_route.odb grt "$(SETTINGS)" $(ROUTE_INPUTS) -- \
-		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+	@flow/stage.sh route $(RESULTS)/5_3_routed.odb grt "$(SETTINGS)" $(ROUTE_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/5_3_routed.sdc'
 
-# Final database, extraction and report, then the GDS with the platform's layer map
-final: route
-	@flow/stage.sh final $(RESULTS)/6_final.gds route "$(SETTINGS)" $(FINAL_INPUTS) -- \
-		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS) do-gds'
-
-# Repair on the extracted layout with incremental routing, into a database of its own. It is not part of the
-# chain yet: its detailed routing takes up every guide of the design again instead of the changed nets.
+# Repair on the extracted layout with incremental routing; its database becomes 5_route for the final stage
 eco: route
 	@flow/stage.sh eco $(RESULTS)/5_4_eco.odb route "$(SETTINGS)" $(ECO_INPUTS) -- \
 		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && \
+		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		test -f $(RESULTS)/5_4_eco.odb'
+		test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+
+# Final database, extraction and report, then the GDS with the platform's layer map
+final: eco
+	@flow/stage.sh final $(RESULTS)/6_final.gds eco "$(SETTINGS)" $(FINAL_INPUTS) -- \
+		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS) do-gds'
 
 PLACED := $(WORK)/placed.odb
 CHECK := openroad -no_init -exit scripts/check_floorplan.tcl
@@ -193,3 +194,4 @@ signoff: final
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: every step passed"
+

@@ -1,25 +1,17 @@
 # Repair of the routed mbd database on extracted parasitics, incremental routing and fill
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_routed.odb 5_3_routed.sdc
 source flow/setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 set block [::mbd::block]
 
-# Extraction reads a via's resistance from the technology, which the platform's LEF leaves at zero. We set
-# the platform's own values (setRC.tcl, in ohms per cut), which the sign-off extraction uses too.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
-# Parasitics: extracted for every routed net, placement estimates for the nets that the repairs change
+# Constraints as they stand now, against the built tree, and the parasitics of the routed database
+set ::clock_tree_built 1
+source flow/flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
-foreach corner {WC BC} {
-    read_spef -corner $corner $spef
+foreach {corner name} {WC slow BC fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$name.spef
 }
 
 proc ::mbd::eco_report {file stage} {
@@ -54,9 +46,9 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# scan_en changes only at the shift clock's 100 MHz, and sign-off's functional mode holds it, so its
-# 1 GHz setup paths in the flow's constraints stay out of the setup repair
-set_false_path -setup -from [get_ports scan_en]
+# Scan ports keep their buffers ahead of every repair: after hold repair a port net can end on a delay cell
+# whose input the proc would reconnect to a net that no longer exists (ODB-0440 on run 008's layout)
+::mbd::buffer_scan_ports
 
 # Repairs. Buffer removal is off: it merges nets behind unchanged cells, whose old wires would stay.
 repair_design -slew_margin 15 -cap_margin 15 -verbose
@@ -65,7 +57,6 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 set_dont_use $delay_cells
-::mbd::buffer_scan_ports
 
 # Legalisation moves only new and resized cells
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -115,6 +106,26 @@ dict for {name net} $touched {
 utl::info FLW 1101 "ECO: [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets to route again"
 
 global_route -end_incremental
+
+# The detailed router routes every net that has guides, and the database still holds the guides of the first
+# global route for all of them: with those, it laid new wires over every routed net (547,041 guides and 830,670
+# violations on run 007's layout). Only the nets that lost their wires keep guides; the others keep their wires
+# and stand as obstacles.
+set kept 0
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+            utl::error FLW 1105 "ECO: net [$net getName] is to be routed again but has no global route"
+        }
+        incr rerouted
+    } else {
+        $net clearGuides
+        incr kept
+    }
+}
+utl::info FLW 1106 "ECO: $rerouted nets to route in detail, $kept nets keep their wires"
 
 # The router can stop in pin access (DRT-1231) on a pin of a net that the ECO did not touch. Those nets lose
 # their wires too, and the router runs again.

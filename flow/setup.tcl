@@ -172,6 +172,12 @@ proc ::mbd::band_west {} {
     return [expr {$x0 + [::mbd::snap [expr {$x1 - $band_width - $x0}] 0.054]}]
 }
 
+# Buffers and the hold repair's delay cells count as a port's buffer
+proc ::mbd::is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
 # A buffer between each scan port and its logic. The chains are stitched after the flow buffers the ports,
 # and the repairs may leave a port on a bare flop pin, so the stitching and the ECO both call this.
 proc ::mbd::buffer_scan_ports {} {
@@ -195,17 +201,24 @@ proc ::mbd::buffer_scan_ports {} {
         if {$direction eq "in"} {
             set bare 0
             foreach iterm $loads {
-                if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                if {![::mbd::is_buffer [$iterm getInst]]} {
                     incr bare
                 }
             }
             if {$bare == 0} continue
         } else {
-            if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            if {$driver eq "" || [::mbd::is_buffer [$driver getInst]]} continue
         }
 
-        set buffer [odb::dbInst_create $block $master scan_${direction}_port_buffer_$index]
-        set inner [odb::dbNet_create $block scan_${direction}_port_net_$index]
+        # A port buffered before keeps its names, so a second buffer takes a suffix
+        set name scan_${direction}_port_buffer_$index
+        set net_name scan_${direction}_port_net_$index
+        for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {incr copy} {
+            set name scan_${direction}_port_buffer_${index}_$copy
+            set net_name scan_${direction}_port_net_${index}_$copy
+        }
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block $net_name]
         if {$direction eq "in"} {
             foreach iterm $loads {
                 $iterm disconnect
