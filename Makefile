@@ -183,7 +183,7 @@ topk-equiv-bad:
 	@echo "topk-equiv-bad: failed as expected"
 
 # The whole sign-off run and every project check, each run to its end
-SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
+SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad port-timing port-timing-bad check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
 	vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 signoff: final
@@ -194,4 +194,17 @@ signoff: final
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Port paths against the neighbours' clock insertion instead of our own mean arrival
+.PHONY: port-timing port-timing-bad
+
+port-timing: final
+	scripts/port_timing --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --report $(REPORTS)/port_timing.txt
+
+port-timing-bad: final
+	@if scripts/port_timing --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --patch tests/cases/early_port_register.tcl \
+		--report $(REPORTS)/port_timing_bad.txt > $(REPORTS)/port_timing_bad.log 2>&1; then \
+		echo "port-timing-bad: an exp_data register on the clock pin passed" >&2; exit 1; fi
+	@grep "MISS SS clk_core output hold: .* at exp_data\[0\]," $(REPORTS)/port_timing_bad.txt
+	@echo "port-timing-bad: failed as expected"
 

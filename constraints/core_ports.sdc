@@ -17,4 +17,4 @@ set exp_outputs [get_ports {exp_valid exp_last exp_data[*]}]
 set_input_delay {*}$outside -max 450 $exp_inputs
 set_input_delay {*}$outside -min 0 $exp_inputs
 set_output_delay {*}$outside -max 450 $exp_outputs
-set_output_delay {*}$outside -min 0 $exp_outputs
+set_output_delay {*}$outside -min $output_hold $exp_outputs

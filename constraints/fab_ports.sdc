@@ -7,4 +7,4 @@ set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
 set_input_delay {*}$outside -max 1000 $ahb_inputs
 set_input_delay {*}$outside -min 0 $ahb_inputs
 set_output_delay {*}$outside -max 1000 $ahb_outputs
-set_output_delay {*}$outside -min 0 $ahb_outputs
+set_output_delay {*}$outside -min $output_hold $ahb_outputs
