@@ -124,6 +124,25 @@ Sizes and margins
      - 1,000 ps less 30 ps of uncertainty, 5% derate and a flop's
        clock-to-output and setup leaves about 850 ps of logic and wire
 
+Setup and hold margins by stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage repairs with the margin that the layout has been seen to lose
+between that stage and sign-off, measured on the paths that lost it. In run
+008 the worst functional path stood at +5.6 ps after placement and +0.06 ps
+after the tree, and sign-off read -24.1 ps on the extracted layout. The path
+was the topk valid bit into the first tree level, whose 53-load net grew
+longer in routing than placement had estimated. The loss from the tree stage
+to sign-off was therefore 24.2 ps, and the repairs after the tree and at
+global route keep 25 ps of setup margin. The ECO stage repairs on the
+extracted layout itself, whose slack in run 008 equalled sign-off's
+(-24.1 ps both), so it keeps 8 ps for the nets that it adds and routes again.
+
+Hold repair after the tree keeps 10 ps, since run 008's extracted layout read
+about 7 ps less hold at FF than the tree stage had estimated (+9.3 ps after
+the tree, +2.9 ps at sign-off). A larger hold margin put delay cells on nets
+that setup paths share. The ECO stage keeps 5 ps on the extracted layout.
+
 Clocks and resets
 -----------------
 
@@ -139,7 +158,9 @@ Insertion must stay at most 350 ps to every flop and SRAM clock pin, with
 skew at most 80 ps over both together. Every SRAM input needs about 50 ps of
 hold, so the SRAM clock pins are scheduled early. We split the window as
 flops within 35 ps of each other, SRAM pins 35 to 40 ps ahead of the flop
-mean, and 5 ps of margin, at SS and FF. The rest of the hold margin comes
+mean, and 5 ps of margin, at SS and FF. The tree stage builds the lead on
+placement parasitics and aims at 44 ps, because routing took 6.9 ps of it in
+run 008 (40 ps built, 33.1 ps routed). The rest of the hold margin comes
 from delay cells, and the hold buffers must stay under 10% of the
 standard-cell area.
 
@@ -147,9 +168,24 @@ The neighbours on every edge are built to 350 ps of insertion. Our port
 registers are timed against their own mean arrival, so a tree that lands
 well below 350 ps would launch outputs early into a neighbour that captures
 late. The port registers' arrival must therefore lie between 300 and 350 ps
-at SS, and a project check will time the port paths again against a virtual
-clock with the neighbours' 350 ps (and its FF equivalent) once the tree is
-built.
+at SS, and ``scripts/port_timing`` times the port paths again with the
+neighbours' edge.
+
+The neighbours give their insertion at SS only, so the FF figure comes from
+our own ``clk_core`` tree, which is built from the same buffers and wires: 350
+ps times our insertion at FF over our insertion at SS, each the latest edge at
+a flop or SRAM clock pin. In run 008 that is 350 x 237.5 / 345.0 = 240.9 ps.
+The script measures both insertions on the layout that it checks, keeps the
+SDC's budgets, and moves only the edge that they count from, from our mean
+arrival at the port registers to 350 ps at SS and 240.9 ps at FF.
+
+On run 008 every port path met these edges at SS, but at FF 55 ``exp_data``
+outputs missed hold by up to 10.0 ps and the AHB outputs by up to 18.1 ps.
+The output registers clock at 183 to 192 ps at FF and drive the pins through
+an inverter and a buffer. The flow's constraints therefore give the ``exp``
+and AHB outputs 36 ps of hold margin, the distance from our earliest
+port-register mean at FF (204.7 ps) to the neighbours' 240.9 ps, and the
+flow's hold repair puts delay on those paths.
 
 ``clk_fab`` is a small tree in the north-west corner. In shift mode both
 clocks come from their pins at 100 MHz.
@@ -177,7 +213,9 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.6:1, sized for 52% starting utilization of the
-synthesized area including the macros. The outline is fixed at RTL freeze.
+synthesized area including the macros. The outline is fixed at RTL freeze,
+and the floorplan stage stops if a later synthesis leaves 52% by more than two
+points.
 
 The RTL is frozen at commit b2fc736. Its synthesis in run 007 gave 50,435
 standard cells of 6,196.6 um2 and 22 macros of 13,763.9 um2, 19,960.5 um2 in
@@ -185,6 +223,9 @@ all. At 52% this needs a core of 38,385 um2, so the core at 1.6:1 is
 248.454 x 154.440 um (38,371 um2 on the row and track grid) and the die,
 with a 1.08 um margin on each side, is 250.614 x 156.600 um (39,246 um2).
 A later RTL change needs a reason from a report, a review or a failing test.
+The one so far rebuilt the topk tree's first level after run 008's setup
+miss. Its netlist holds 47,184 cells and, with the macros, 19,687.3 um2,
+51.3% of the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +267,9 @@ about 10.7 W/mm\ :sup:`2`) and the ring band (5 mW on 702 um\ :sup:`2` each), so
 the dense mesh covers every macro. The static drop must stay within 2% on
 each rail with every macro taken as active, and it is read at each macro's
 supply pins as well as for each rail.
+
+The macro grid keeps the core grid only 0.27 um away from the macros in y,
+while cells keep the full 1.08 um halo. At the full halo, the rail on the
+halo's edge under each ring macro got no vias to M5 along the whole band and
+was fed sideways through M1 and M2, which put run 008's worst VSS drop
+(1.92%) on a clock buffer in that row.
