@@ -183,7 +183,7 @@ topk-equiv-bad:
 	@echo "topk-equiv-bad: failed as expected"
 
 # The whole sign-off run and every project check, each run to its end
-SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad port-timing port-timing-bad check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
+SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad port-timing port-timing-bad views views-bad model-check model-check-bad check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
 	vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 signoff: final
@@ -208,3 +208,36 @@ port-timing-bad: final
 	@grep "MISS SS clk_core output hold: .* at exp_data\[0\]," $(REPORTS)/port_timing_bad.txt
 	@echo "port-timing-bad: failed as expected"
 
+# Hand-off views of the final layout for chip integration, and their timing models held to the flat timing
+VIEWS := $(WORK)/views
+VIEWS_INPUTS = flow/views.tcl flow/views_setup.tcl flow/setup.tcl $(wildcard constraints/*.sdc) scripts/views \
+	scripts/clock_report scripts/clock_report.tcl flow/clock_targets.tcl
+
+.PHONY: views views-bad model-check model-check-bad
+
+views: final
+	@flow/stage.sh views $(VIEWS)/mbd.lef final "$(SETTINGS)" $(VIEWS_INPUTS) -- \
+		scripts/views --results $(RESULTS) --out $(VIEWS) --work $(REPORTS)/views
+
+# Each bad abstract must fail the views' checks with the message its case names
+views-bad: views
+	@for case in tests/cases/views_*.py; do \
+		name=$$(basename $$case .py); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		if scripts/views --check --results $(RESULTS) --out $(VIEWS) --work $(REPORTS)/views --patch $$case \
+			> $(REPORTS)/$$name.log 2>&1; then echo "$$case: a bad abstract passed" >&2; exit 1; fi; \
+		grep -q "$$expect" $(REPORTS)/$$name.log || \
+			{ echo "$$case: failed without $$expect, see $(REPORTS)/$$name.log" >&2; exit 1; }; \
+		echo "$$case: failed with $$expect"; \
+	done
+
+model-check: views
+	scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --report $(REPORTS)/model_check.txt
+
+# The check must reject a model whose setup arc on one descriptor input is 50 ps late
+model-check-bad: views
+	@if scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --patch tests/cases/model_check_late_arc.py \
+		--report $(REPORTS)/model_check_bad.txt > $(REPORTS)/model_check_bad.log 2>&1; then \
+		echo "model-check-bad: a late setup arc passed" >&2; exit 1; fi
+	@grep "MISS SS setup dsc_len" $(REPORTS)/model_check_bad.txt
+	@echo "model-check-bad: failed as expected"
