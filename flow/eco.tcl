@@ -113,6 +113,7 @@ global_route -end_incremental
 # and stand as obstacles.
 set kept 0
 set rerouted 0
+set cleared {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
@@ -121,31 +122,48 @@ foreach net [$block getNets] {
         }
         incr rerouted
     } else {
+        set saved {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set cleared [$net getName] $saved
         $net clearGuides
         incr kept
     }
 }
 utl::info FLW 1106 "ECO: $rerouted nets to route in detail, $kept nets keep their wires"
 
-# The router can stop in pin access (DRT-1231) on a pin of a net that the ECO did not touch. Those nets lose
-# their wires too, and the router runs again.
+# The router can stop in pin access (DRT-1231) on a pin whose net kept its wires, next to a new cell. That
+# net loses its wires and gets its first global route's guides back, and the router runs again.
 set drc_report $::mbd::reports/eco_drc.rpt
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
     set stuck 0
-    foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s]+) \(} $message] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {/ \\/} $inst_name]]
-        }
+    foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $route_log] {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
         if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
         set net [[$inst findITerm $pin_name] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr stuck
         }
+        if {[dict exists $cleared [$net getName]]} {
+            foreach saved [dict get $cleared [$net getName]] {
+                lassign $saved layer via_layer x0 y0 x1 y1 congested jumper to_term
+                set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box $x0 $y0 $x1 $y1] $congested]
+                $guide setIsJumper $jumper
+                $guide setIsConnectedToTerm $to_term
+            }
+            dict unset cleared [$net getName]
+        }
+        incr stuck
     }
-    if {$stuck == 0 || $attempt == 3} {
+    if {$stuck == 0 || $attempt == 4} {
         utl::error FLW 1102 "ECO detailed routing failed: $message"
     }
     utl::warn FLW 1103 "ECO detailed routing stopped in pin access, $stuck more nets routed again"
