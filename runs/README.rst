@@ -117,3 +117,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 7,068
      - 008_clean_signoff.rst
+   * - 009
+     - commit 5eeabb3 (topk tree)
+     - detailed route; final stage without ECO
+     - +8.1
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 6,831 (global route)
+     - 009_topk_tree_and_eco.rst
