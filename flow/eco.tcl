@@ -97,6 +97,57 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+
+# A new cell sits where fill stood, under wires of nets that it does not touch. Those nets keep no guides
+# otherwise, so the router could not move them: run r10's ECO stalled at 136 spacing violations on M1 and
+# M2. Every net with an M1 or M2 guide over a new or moved cell is routed again too.
+set bin 5000
+set areas {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
+    for {set i [expr {[lindex $area 0] / $bin}]} {$i <= [lindex $area 2] / $bin} {incr i} {
+        for {set j [expr {[lindex $area 1] / $bin}]} {$j <= [lindex $area 3] / $bin} {incr j} {
+            dict lappend areas $i,$j $area
+        }
+    }
+}
+set crowded 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {M1 M2}} continue
+        set box [$guide getBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set hit 0
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin && !$hit} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin && !$hit} {incr j} {
+                if {![dict exists $areas $i,$j]} continue
+                foreach area [dict get $areas $i,$j] {
+                    lassign $area a0 b0 a1 b1
+                    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set touched [$net getName] $net
+            incr crowded
+            break
+        }
+    }
+}
+utl::info FLW 1108 "ECO: $crowded nets with wires over new or moved cells"
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
