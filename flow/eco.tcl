@@ -186,12 +186,15 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1106 "ECO: $rerouted nets to route in detail, $kept nets keep their wires"
 
+# Ten passes: in run 010 the count fell to 139 by the seventh pass and held there (86 M1 and 49 M2 spacing
+# violations that the router reads on kept wires; the same layout read back with 108 nets removed showed 119),
+# so sign-off's DRC judges what is left.
 # The router can stop in pin access (DRT-1231) on a pin whose net kept its wires, next to a new cell. That
 # net loses its wires and gets its first global route's guides back, and the router runs again.
 set drc_report $::mbd::reports/eco_drc.rpt
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     set stuck 0
