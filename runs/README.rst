@@ -127,3 +127,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,831 (global route)
      - 009_topk_tree_and_eco.rst
+   * - 010
+     - commit 5eeabb3 (topk tree)
+     - GDS, make signoff from a clean checkout, ECO in the chain
+     - +13.6
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 6,838
+     - 010_clean_signoff_pass.rst
