@@ -90,9 +90,9 @@ faults that we found while writing the specification and the RTL.
        taps, the window split as flops 35 ps, SRAMs 35 to 40 ps early and
        5 ps margin.
      - Clock report per sink class at SS and FF and the hold-buffer share,
-       both project scripts on the final layout. Run 008: skew 63.8 ps at
-       SS and 49.6 ps at FF over flops and SRAM pins, hold buffers 2.90%,
-       SRAM pins 33.1 ps ahead at SS (short of 35, listed as pending).
+       both project scripts on the final layout. Run 010: skew 71.7 ps at
+       SS and 54.9 ps at FF over flops and SRAM pins, hold buffers 3.27%,
+       SRAM pins 42.2 ps ahead at SS (over 40, listed as pending).
    * - R9
      - medium
      - The south strip was 68 to 78% full after growth, with 19 um under the
@@ -108,7 +108,8 @@ faults that we found while writing the specification and the RTL.
        macro's supply pins.
      - Sign-off ``ir``. Run 007 read 2.27% at a sketch macro under one or
        two M5 straps; with M5 at 2.7 um and M8 and M9 at 10.8 um run 008
-       read 1.13% on VDD and 1.92% on VSS.
+       read 1.13% on VDD and 1.92% on VSS, and with the core grid's rail
+       vias under the ring band run 010 read 1.13% and 1.18%.
    * - S1
      - medium
      - The tree may land at 250 ps while the neighbours are built to 350 ps.
@@ -116,12 +117,14 @@ faults that we found while writing the specification and the RTL.
        before the neighbour's capture edge, and the check against our own
        mean arrival passes.
      - The port registers' clock arrival is kept between 300 and 350 ps at
-       SS, and the port paths are timed again against a virtual clock with
-       the neighbours' latency.
-     - ``scripts/clock_report`` fails a port register outside 300 to 350 ps
-       at SS. Run 008: 305.8 to 328.9 ps in func. The port paths are timed
-       against our own mean arrival only; timing them again against the
-       neighbours' 350 ps has not been done.
+       SS, the port paths are timed again with the neighbours' edge (350 ps
+       at SS, 350 ps times our FF to SS insertion ratio at FF), and the
+       flow gives the outputs 36 ps of hold margin.
+     - ``scripts/port_timing`` and ``scripts/clock_report`` on the final
+       layout. Run 010: every port path meets setup at both corners and hold
+       at SS; at FF 58 ``exp`` and 9 AHB outputs miss hold by up to 11.9 ps
+       against 238.4 ps, and 42 port registers arrive from 292.2 ps at SS.
+       Both stand in the pending list.
    * - S2
      - high
      - A core reset alone cleared the core's request detector while the fab
@@ -171,3 +174,29 @@ faults that we found while writing the specification and the RTL.
      - The row is not written, and the interface document says so.
      - Bench ``test=broken_sweep``: a full ring with ``POST`` 0 whose
        trigger sweep is broken, and the oldest sample checked intact.
+   * - D4
+     - high
+     - The topk tree's first level masked every count with its valid bit
+       ahead of six 32-bit compares, so one valid flop drove 53 loads in
+       front of the compares, and run 008 missed setup by 24.1 ps there.
+     - The compares take the raw counts and the valid bits join at their
+       ends, with the same keys, ties and replacement.
+     - ``scripts/topk_equiv`` proves the table equal to the frozen one; run
+       010: setup +13.6 ps.
+   * - D5
+     - medium
+     - The rail on the edge of the macro grid's halo under each ring macro
+       got no vias to M5, so a clock buffer in that row read 1.92% of VSS
+       drop in run 008.
+     - The core grid keeps only 0.27 um from the macros in y.
+     - Sign-off ``ir``, run 010: 1.18% on VSS.
+   * - D6
+     - medium
+     - The ECO's detailed routing laid new wires over the whole layout: the
+       routed database kept every net's guides, and parasitics extracted in
+       the same session left the router with 851,063 violations.
+     - Extraction runs in a session of its own, kept nets lose their guides,
+       and nets whose guides cross a new cell are routed again.
+     - Run 009's experiments and run 010's ECO (542 nets routed again, DRC
+       0 at sign-off).
+
