@@ -138,6 +138,12 @@ global route keep 25 ps of setup margin. The ECO stage repairs on the
 extracted layout itself, whose slack in run 008 equalled sign-off's
 (-24.1 ps both), so it keeps 8 ps for the nets that it adds and routes again.
 
+With these margins, run 010 read +25.1 ps after the tree, +20.4 ps at global
+route and +6.7 ps on the extracted routed layout, so routing took 13.7 ps and
+the whole way from the tree 18.4 ps, within the 25 ps kept. The ECO stage
+then repaired hold on the extracted layout and sign-off read +13.6 ps of
+setup.
+
 Hold repair after the tree keeps 10 ps, since run 008's extracted layout read
 about 7 ps less hold at FF than the tree stage had estimated (+9.3 ps after
 the tree, +2.9 ps at sign-off). A larger hold margin put delay cells on nets
