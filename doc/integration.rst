@@ -11,9 +11,10 @@ The chip places eight instances, one per pipe. Each has the traffic manager on
 its west edge, the packet pipeline along its south edge, the telemetry DMA on
 its east edge and the AHB-Lite interconnect on its north edge. What the ports
 do is defined in the MBD interface document, and how the block is built in the
-MBD design plan. Figures measured on a layout name their run. Run 008 is the
-latest recorded layout, and it is not signed off, because setup at SS misses
-by 24.1 ps on 57 endpoints inside the topk table. No port path is among them.
+MBD design plan. Figures measured on a layout name their run. Run 010 is the
+latest recorded layout. Sign-off reads ``SIGNOFF PASS`` on it, but the block
+is not signed off, because four of the project's own checks miss (the README
+lists them); two of them concern the ports and are described below.
 
 Outline
 -------
@@ -27,7 +28,7 @@ core                      248.454 x 154.440 um, 1.08 um inside every die edge
 macros                    18 fakeram_256x64 (16 in the ring band in the north-east,
                           2 for the flow log) and 4 fakeregfile_128x64 (sketch), the
                           log and sketch macros against the south core edge
-standard cells (run 008)  52,758 cells, 7,068.4 um\ :sup:`2`
+standard cells (run 010)  49,976 cells, 6,837.8 um\ :sup:`2`
 signal pins               508, on M4 at the west and east edges and on M5 at the
                           north and south edges
 signal routing            M1 to M7
@@ -75,12 +76,12 @@ pin with the constraints' derates.
 
 ========  ========  =======  ============  ==================  =======================
 clock     function  shift    uncertainty,  insertion SS / FF,  port registers SS / FF,
-                             setup / hold  run 008             run 008
+                             setup / hold  run 010             run 010
 ========  ========  =======  ============  ==================  =======================
-clk_core  1.0 GHz   100 MHz  30 / 10 ps    345.0 / 237.5 ps    305.8 to 328.9 /
-                                                               204.7 to 222.4 ps
-clk_fab   400 MHz   100 MHz  75 / 10 ps    319.1 / 208.6 ps    315.0 to 319.1 /
-                                                               204.8 to 208.6 ps
+clk_core  1.0 GHz   100 MHz  30 / 10 ps    342.9 / 233.5 ps    292.2 to 339.0 /
+                                                               197.8 to 229.7 ps
+clk_fab   400 MHz   100 MHz  75 / 10 ps    317.4 / 207.8 ps    314.2 to 317.4 /
+                                                               204.6 to 207.8 ps
 ========  ========  =======  ============  ==================  =======================
 
 The neighbours on every edge are built to 350 ps of insertion at SS, and mbd
@@ -128,28 +129,30 @@ captures late, which eats the neighbour's hold margin. So ``make port-timing``
 (``scripts/port_timing``) times every functional port path again with the
 budgets unchanged and the outside edge moved to 350 ps at SS. The neighbours
 give no FF figure, so the FF edge is 350 ps scaled by our own tree's FF to SS
-ratio, 350 x 237.5 / 345.0 = 240.9 ps on run 008.
+ratio, 350 x 233.5 / 342.9 = 238.4 ps on run 010 (240.9 ps on run 008).
 
-.. table:: Worst port slack against the neighbours' edge, run 008 (ps)
+.. table:: Worst port slack against the neighbours' edge, run 010 (ps)
 
-   ======  ========  ===  ====================  =====================================================
-   corner  clock     dir  setup                 hold
-   ======  ========  ===  ====================  =====================================================
-   SS      clk_core  in   83.3 (``exp_ready``)  110.3
-   SS      clk_core  out  347.7                 22.8 (``exp_data[24]``)
-   SS      clk_fab   in   575.6                 106.3
-   SS      clk_fab   out  1,317.5               15.3 (``ahb_hrdata[16]``)
-   FF      clk_core  in   265.7                 55.9
-   FF      clk_core  out  447.6                 -10.0 (``exp_data[20]``, register clocked at 183.9)
-   FF      clk_fab   in   723.1                 63.6
-   FF      clk_fab   out  1,388.6               -18.1 (``ahb_hrdata[16]``, register clocked at 183.2)
-   ======  ========  ===  ====================  =====================================================
+   ======  ========  ===  =========================  =====================================================
+   corner  clock     dir  setup                      hold
+   ======  ========  ===  =========================  =====================================================
+   SS      clk_core  in   70.7 (``dsc_queue[4]``)    123.5
+   SS      clk_core  out  338.8                      15.5 (``exp_data[20]``)
+   SS      clk_fab   in   562.2                      115.5
+   SS      clk_fab   out  1,278.5                    23.4 (``irq``)
+   FF      clk_core  in   240.9                      65.8
+   FF      clk_core  out  434.4                      -9.2 (``exp_data[20]``, register clocked at 185.1)
+   FF      clk_fab   in   719.2                      63.0
+   FF      clk_fab   out  1,369.1                    -11.9 (``irq``, register clocked at 183.0)
+   ======  ========  ===  =========================  =====================================================
 
-On run 008, 55 ``exp_data`` outputs and the AHB outputs miss hold at FF by up
-to 10.0 and 18.1 ps against the neighbours' edge. The flow now repairs these
-outputs with 36 ps of hold margin (the MBD design plan, section Clocks and
-resets), and the next run will show whether that closes them. Until then the
-chip should count these two groups as open.
+On run 010, 58 ``exp`` outputs and 9 AHB outputs miss hold at FF by up to
+9.2 and 11.9 ps against the neighbours' edge (run 008: 10.0 and 18.1 ps). The
+flow repairs these outputs with 36 ps of hold margin (the MBD design plan,
+section Clocks and resets), which read +5.1 ps in the flow's own view of the
+routed layout, and the difference from this check is not yet explained. Until
+it is, the chip should count these outputs' hold at FF as open and time them
+flat.
 
 Resets
 ------
@@ -286,29 +289,27 @@ must keep that pitch, and a mirrored instance has a different pattern, which
 the chip's grid must follow.
 
 The static drop inside the block is measured with ideal supplies at the 23
-pin straps of each net, at TT, with the workload run's power (190.6 mW per
-instance on run 008) and every macro taken as active. The limit is 2% on each
+pin straps of each net, at TT, with the workload run's power (192.0 mW per
+instance on run 010) and every macro taken as active. The limit is 2% on each
 rail.
 
-.. table:: Static drop, run 008 (sign-off ``ir``)
+.. table:: Static drop, run 010 (sign-off ``ir``)
 
    ====  ===============  ============================================
    rail  drop             worst point
    ====  ===============  ============================================
-   VDD   1.13% (7.88 mV)  a sketch macro
-   VSS   1.92% (13.4 mV)  a clock buffer in the row under a ring macro
+   VDD   1.13% (7.89 mV)  the sketch macro of row 1
+   VSS   1.18% (8.23 mV)  the sketch macro of row 1
    ====  ===============  ============================================
 
-A newer run will replace these figures. Since run 008 the core grid keeps only
-0.27 um from the macros, to give back the M5 vias of the row where the worst
-VSS drop sat (the MBD design plan, section Power).
+Run 008 read 1.92% on VSS at a clock buffer in the row under a ring macro.
+Since then the core grid keeps only 0.27 um from the macros, which gives that
+row back its M5 vias (the MBD design plan, section Power).
 
 In a hierarchy the levels' drops add. The block's figures start from ideal
 pins, so the chip's own drop from its bumps to mbd's M9 straps comes on top,
-and the chip must keep its share within the rest of the 2%. On run 008's
-figures that rest is 0.87% (6.1 mV) on VDD and 0.08% (0.6 mV) on VSS at TT.
-The VSS share is too small for a chip grid, so the split needs the next run's
-figures.
+and the chip must keep its share within the rest of the 2%. On run 010's
+figures that rest is 0.87% (6.1 mV) on VDD and 0.82% (5.8 mV) on VSS at TT.
 
 Halos and keep-outs
 -------------------
@@ -387,13 +388,13 @@ What rests on estimates
 * The SRAM macros have one Liberty view, a typical one, for every corner, so
   their delays are the same at SS and FF. The constraints derate them by 0.90
   early and 1.10 late, twice the cells' margin. Every path into or out of a
-  macro rests on this, as do the SRAM hold margin and clock lead (run 008:
-  33.1 ps ahead of the flop mean at SS, against the plan's 35 to 40 ps) and
+  macro rests on this, as do the SRAM hold margin and clock lead (run 010:
+  42.2 ps ahead of the flop mean at SS, against the plan's 35 to 40 ps) and
   the sketch's read-add-write stage with its macro clock-to-output of about
   240 ps.
 * The timing models carry no derate, so the chip's derates apply to their
   arcs, and the doubled SRAM derate inside the block is lost there.
-* Of run 008's 190.6 mW, 174.8 mW is macro power, which is only what the
+* Of run 010's 192.0 mW, 174.8 mW is macro power, which is only what the
   macros' Liberty states plus 5 mW for each fakeram_256x64 and 3 mW for each
   fakeregfile_128x64, all taken as active. The power and the static drop are
   estimates for that reason, and the workload's activity comes from a run
@@ -403,5 +404,5 @@ What rests on estimates
   so sign-off traced the metal to the cells' pins instead.
 * ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
   same extraction.
-* The neighbours' FF latency (240.9 ps on run 008) is scaled from our own
+* The neighbours' FF latency (238.4 ps on run 010) is scaled from our own
   tree, not given by the neighbours.
