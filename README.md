@@ -91,8 +91,10 @@ only on the stale setup row, which is now removed):
   300 ps floor. An ECO lift was tried and not kept.
 - Against the neighbours' clock edge, 58 `exp` outputs and 9 AHB outputs
   miss hold at FF by up to 11.9 ps, although the flow's 36 ps output hold
-  margin read +5.1 ps in the ECO's own view; the difference is not
-  explained yet.
+  margin read +5.1 ps in the ECO's own view. The likely cause, not yet
+  tested, is that the margin came from late-analysis arrivals while the
+  hold check counts from the reference register's early arrival, 14 to
+  20 ps earlier at FF.
 - The boundary models are optimistic in output hold by up to 23.5 ps,
   because `write_timing_model` writes one clock-to-output per output, the
   late one, and differ by up to 284 ps on the reset inputs, whose flat bound
