@@ -150,7 +150,9 @@ On run 010, 58 ``exp`` outputs and 9 AHB outputs miss hold at FF by up to
 9.2 and 11.9 ps against the neighbours' edge (run 008: 10.0 and 18.1 ps). The
 flow repairs these outputs with 36 ps of hold margin (the MBD design plan,
 section Clocks and resets), which read +5.1 ps in the flow's own view of the
-routed layout, and the difference from this check is not yet explained. Until
+routed layout. The margin was taken from late-analysis arrivals, while the
+hold check counts from the early one, 14 to 20 ps earlier at FF, which is the
+likely cause of the difference. Until
 it is, the chip should count these outputs' hold at FF as open and time them
 flat.
 
