@@ -90,6 +90,11 @@ Project checks in the same ``make signoff``:
     scan_sim: 17 of 17 chains pass
     topk_equiv: PASS; check_floorplan: all checks passed; views: pass
 
+The release run, ``signoff run signoff/mbd.toml --release`` on the same
+layout at commit bc7daa7, read ``SIGNOFF PASS mbd: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults``, with the record
+compared.
+
 Every bad case failed as expected. ``make signoff`` ended with
 ``signoff: failed: signoff-run port-timing model-check clock-report``. Each
 miss stands in the pending list with its cause.

@@ -120,9 +120,13 @@ with bad cases that it rejects.
 
 ## Release 1.0
 
-Not made. `signoff run signoff/mbd.toml --release` was run on run 010's
-layout; its verdict is recorded in `runs/010_clean_signoff_pass.rst`. The
-block is not signed off while the misses above stand.
+Not declared. `signoff run signoff/mbd.toml --release` on run 010's layout
+(clone at commit bc7daa7, the same database as the figures above) reads
+`SIGNOFF PASS mbd: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults`, record included. The block is not signed off all
+the same, because the four project checks listed under Status miss; the
+release waits for them. The views for integration come from `make views` on
+that layout, and `doc/integration.rst` describes them with run 010's figures.
 
 ## Use
 
