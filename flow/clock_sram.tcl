@@ -346,7 +346,7 @@ dict for {index cluster} $clusters {
 # of its driver when within 12 ps, and drops a pad, then a repeater, when over 12 ps late; a cluster late
 # with neither takes a common pad out. A pad is about 20 ps, so a cluster within 12 ps with no size left stays.
 set lead $::mbd::sram_lead_aim
-set tolerance [expr {($::mbd::sram_lead_max - $::mbd::sram_lead_min) / 2.0 - 0.5}]
+set tolerance $::mbd::sram_lead_tolerance
 set step 0.0
 for {set round 1} {$round <= 16} {incr round} {
     detailed_placement

@@ -50,8 +50,45 @@ global_route -start_incremental
 # whose input the proc would reconnect to a net that no longer exists (ODB-0440 on run 008's layout)
 ::mbd::buffer_scan_ports
 
+# Port registers under the plan's floor on the extracted layout get a buffer in front of them alone (plan section
+# on clocks). The tree stage judges arrivals on placement parasitics, which put some leaves far later than routing
+# does: in run 010 u_dsc/count_hash stood at 328.6 ps on the tree's estimate and at 292.2 ps routed, against a
+# mean loss of 17 ps. The new clock nets are estimated with M5's resistance, as the tree was, until extraction.
+source flow/clock_targets.tcl
+set_wire_rc -clock -layer M5
+set port_registers [::mbd::port_registers]
+set floor [expr {$::mbd::port_arrival_min + $::mbd::port_lift_cushion}]
+set low [dict create]
+foreach inst [$block getInsts] {
+    if {![::mbd::is_flop $inst] || ![dict exists $port_registers [::mbd::name $inst]]} continue
+    set pin [$inst findITerm CLK]
+    set late [get_property [sta::find_pin [$pin getName]] arrival_max_rise]
+    if {[string is double -strict $late] && $late < $floor} {
+        dict lappend low [[$pin getNet] getName] [list $pin $late]
+    }
+}
+set lifted {}
+dict for {net entries} $low {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set xs [lmap pin $pins {::mbd::um [lindex [[$pin getInst] getLocation] 0]}]
+    set ys [lmap pin $pins {::mbd::um [lindex [[$pin getInst] getLocation] 1]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] -buffer_cell $::mbd::clock_buffer \
+        -buffer_name port_lift -location [list $x $y]
+    lappend lifted [list [string map {\\ {}} $net] $pins [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]]
+}
+utl::info FLW 1110 "ECO: [dict size $low] clock leaves with port registers under [format %.0f $floor] ps lifted"
+
 # Repairs. Buffer removal is off: it merges nets behind unchanged cells, whose old wires would stay.
 repair_design -slew_margin 15 -cap_margin 15 -verbose
+# The repair estimated the new clock nets; each lifted group's arrivals are logged for the clock report to judge
+foreach entry $lifted {
+    lassign $entry net pins before
+    set times [lmap pin $pins {get_property [sta::find_pin [$pin getName]] arrival_max_rise}]
+    utl::info FLW 1111 [format "ECO: %d port registers of %s lifted from %.1f ps to %.1f to %.1f ps" [llength $pins] $net \
+        $before [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
 repair_timing -setup -setup_margin 8 -skip_buffer_removal -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells

@@ -248,3 +248,15 @@ proc ::mbd::buffer_scan_ports {} {
     utl::info FLW 975 "$added scan ports buffered"
     return $added
 }
+
+# Port registers: the functional ports' first and last registers, as a dict of instance names (timing loaded)
+proc ::mbd::port_registers {} {
+    set found [dict create]
+    set inputs [get_ports {occ_* dsc_* exp_ready ahb_*}]
+    set outputs [get_ports {exp_valid exp_last exp_data[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to $outputs -flat -startpoints_only]] {
+        if {[get_property $pin is_port]} continue
+        dict set found [get_full_name [$pin instance]] 1
+    }
+    return $found
+}

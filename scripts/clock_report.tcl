@@ -57,21 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # Port registers: the functional ports' first and last registers
-proc registers_of {pins} {
-    set found {}
-    foreach pin $pins {
-        if {[get_property $pin is_port]} continue
-        dict set found [get_full_name [$pin instance]] 1
-    }
-    return [dict keys $found]
-}
-set inputs [get_ports {occ_* dsc_* exp_ready ahb_*}]
-set outputs [get_ports {exp_valid exp_last exp_data[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
-set port_registers [dict create]
-foreach name [concat [registers_of [get_fanout -from $inputs -flat -endpoints_only]] \
-        [registers_of [get_fanin -to $outputs -flat -startpoints_only]]] {
-    dict set port_registers $name 1
-}
+set port_registers [::mbd::port_registers]
 
 set out [open $::env(MBD_CLOCK_OUT) w]
 foreach sink $sinks {
