@@ -234,10 +234,15 @@ views-bad: views
 model-check: views
 	scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --report $(REPORTS)/model_check.txt
 
-# The check must reject a model whose setup arc on one descriptor input is 50 ps late
+# The check must reject a model whose setup arc on one descriptor input is 50 ps late, and an early model
+# that holds the late clock-to-output arcs
 model-check-bad: views
 	@if scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --patch tests/cases/model_check_late_arc.py \
 		--report $(REPORTS)/model_check_bad.txt > $(REPORTS)/model_check_bad.log 2>&1; then \
 		echo "model-check-bad: a late setup arc passed" >&2; exit 1; fi
 	@grep "MISS SS setup dsc_len" $(REPORTS)/model_check_bad.txt
+	@if scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --patch tests/cases/model_check_early_as_late.py \
+		--report $(REPORTS)/model_check_bad_early.txt > $(REPORTS)/model_check_bad_early.log 2>&1; then \
+		echo "model-check-bad: an early model with the late clock-to-output passed" >&2; exit 1; fi
+	@grep "MISS SS hold exp_valid" $(REPORTS)/model_check_bad_early.txt
 	@echo "model-check-bad: failed as expected"

@@ -28,6 +28,26 @@ switch -glob $step {
         # timing, and their tables add the top's load to it, so the 4 fF counted twice (11 ps at SS).
         ::mbd::read_view_constraints func {set_driving_cell set_load}
         write_timing_model -library_name mbd_func_$corner -cell_name mbd $out/mbd_func_$corner.lib
+
+        # write_timing_model analyses the late side only, so each output gets one clock-to-output arc, the late
+        # one, and the model read hold at the top 5.5 to 23.5 ps optimistic in run 010. The early and late
+        # arrival at each output, without derates as in the model's arcs, go to scripts/views, which writes
+        # the early model from the late one.
+        unset_timing_derate
+        set table [open $work/arrivals_$corner.tsv w]
+        foreach port [get_ports *] {
+            if {[get_property $port direction] ne "output"} continue
+            foreach rf {rise fall} {
+                # An output without a timed path has no arc in the model either: it is written as none
+                set times {}
+                foreach side {min max} {
+                    set ends [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+                    lappend times [expr {[llength $ends] ? [get_property [lindex [get_property [lindex $ends 0] points] end] arrival] : "none"}]
+                }
+                puts $table [join [list [get_full_name $port] $rf {*}$times] "\t"]
+            }
+        }
+        close $table
     }
     sdc_* {
         # Both corners are loaded, so that each clock's reference register is the one nearest the mean at both
