@@ -342,8 +342,7 @@ Views
 ``make views`` writes the hand-off views of the final layout into
 ``build/mbd/views/``. From a clean checkout it first runs the flow through
 ``make final``, and it runs again only when the final layout or its own inputs
-change. ``make signoff`` does not build the views as it stands, and no
-recorded run holds them yet.
+change. ``make signoff`` builds them after its sign-off run.
 
 ========================================  ==============  ===========================================================
 file                                      corner or mode  content
@@ -356,9 +355,11 @@ file                                      corner or mode  content
 ``mbd.v``                                                 netlist without fill, tap and decap cells
 ``mbd_pg.v``                                              netlist of every cell with its supply pins
 ``mbd_SS.spef``, ``mbd_FF.spef``          SS, FF          parasitics of the final layout
-``mbd_func_SS.lib``, ``mbd_func_FF.lib``  function,       timing model of the ports, each written with that corner's
-                                          SS and FF       libraries alone, without port drivers or output loads in
-                                                          its arcs
+``mbd_func_SS.lib``, ``mbd_func_FF.lib``  function,       timing model of the ports, late side, each written with that
+                                          SS and FF       corner's libraries alone, without port drivers or output
+                                                          loads in its arcs: read it with ``read_liberty -max``
+``mbd_func_SS_early.lib``,                function,       the same model with each clock-to-output arc at the output's
+``mbd_func_FF_early.lib``                 SS and FF       early arrival, for hold: read it with ``read_liberty -min``
 ``mbd_func.sdc``, ``mbd_shift.sdc``       function,       the block's constraints as the final layout reads them, for
                                           shift           timing ``mbd.v`` with its SPEF
 ``clock_report.txt``                      SS, FF          insertion, skew, SRAM lead and port-register arrival by
@@ -366,7 +367,11 @@ file                                      corner or mode  content
 ========================================  ==============  ===========================================================
 
 The models list VDD and VSS as plain pins without arcs, and there is no model
-of the shift mode. ``scripts/views`` checks what it writes: the abstract's
+of the shift mode. ``write_timing_model`` analyses the late side only, so it
+gives each output one clock-to-output arc, the late one; timed with it alone,
+output hold at the top read 5.5 to 23.5 ps optimistic on run 010. The early
+models carry the early arrival instead, written by ``scripts/views`` from the
+arrivals that the model session measures without derates. ``scripts/views`` checks what it writes: the abstract's
 size against the die, every netlist port as a pin at its database shape on the
 die edge, VDD and VSS on M9 alone, the obstructions, the models' pins against
 the netlist, the GDS's single top cell within the die, and the two SPEF files
@@ -376,13 +381,19 @@ lost a pin and one with a supply on M8.
 ``make model-check`` (``scripts/model_check``) holds the timing models to the
 flat layout. At SS and FF it times every functional port group twice with the
 same constraints, once flat on the final netlist and SPEF and once on a wrapper
-that holds mbd as the abstract and the model, and fails a group in which any
-port's setup or hold slack differs between the two by more than 5 ps. Derates
-are off in the judged comparison, since ``write_timing_model`` leaves them out
-of the arcs, and the derated difference is reported beside it.
-``make model-check-bad`` must see it reject a model whose setup arc on
-``dsc_len`` is 50 ps late. No recorded run holds a result of this check yet, so until one
-passes, the chip should time mbd's ports flat on ``mbd.v`` and its SPEF.
+that holds mbd as the abstract and the late and early models, and fails a
+group in which any port's setup or hold slack differs between the two by more
+than 5 ps. Derates are off in the judged comparison, since
+``write_timing_model`` leaves them out of the arcs, and the derated difference
+is reported beside it. The reset inputs' flat bound is a ``set_max_delay
+-ignore_clock_latency`` (the MBD interface document, section Resets), which a
+model can't hold: its setup arcs count the capturing register's clock
+arrival, so the check adds that arrival to each flat path end's slack before
+it compares. At the top, give ``rst_core_n`` and ``ahb_hresetn`` their bound
+to the synchronizers from the flat netlist, or read their setup arcs as
+including our clock arrival. ``make model-check-bad`` must see it reject a
+model whose setup arc on ``dsc_len`` is 50 ps late, and early models that hold
+the late clock-to-output arcs.
 
 What rests on estimates
 -----------------------
@@ -391,7 +402,7 @@ What rests on estimates
   their delays are the same at SS and FF. The constraints derate them by 0.90
   early and 1.10 late, twice the cells' margin. Every path into or out of a
   macro rests on this, as do the SRAM hold margin and clock lead (run 010:
-  42.2 ps ahead of the flop mean at SS, against the plan's 35 to 40 ps) and
+  42.2 ps ahead of the flop mean at SS, in the plan's 35 to 50 ps) and
   the sketch's read-add-write stage with its macro clock-to-output of about
   240 ps.
 * The timing models carry no derate, so the chip's derates apply to their

@@ -187,6 +187,13 @@ stages for the toggle to arrive and be absorbed by the edge detector that is
 following it, and one cycle for the ERROR response to start, which is 6
 ``clk_fab`` cycles at most. A shorter reset is outside this specification.
 
+At power-up both resets must be asserted, ``ahb_hresetn`` no later than
+``rst_core_n``, and held together for the minimum length. ``ahb_hresetn`` is
+the only reset of the fab registers, the request toggle among them, and the
+core takes that toggle through its synchronizer: with ``rst_core_n`` alone,
+the fab side keeps its power-up state, and an unknown toggle reaches the core
+after its reset ends. Later, each reset may be asserted alone as above.
+
 Register map
 ------------
 

@@ -162,12 +162,20 @@ the ring band.
 
 Insertion must stay at most 350 ps to every flop and SRAM clock pin, with
 skew at most 80 ps over both together. Every SRAM input needs about 50 ps of
-hold, so the SRAM clock pins are scheduled early. We split the window as
-flops within 35 ps of each other, SRAM pins 35 to 40 ps ahead of the flop
-mean, and 5 ps of margin, at SS and FF. The tree stage builds the lead on
-placement parasitics and aims at 44 ps, because routing took 6.9 ps of it in
-run 008 (40 ps built, 33.1 ps routed). The rest of the hold margin comes
-from delay cells, and the hold buffers must stay under 10% of the
+hold, so the SRAM clock pins are scheduled early: 35 ps at least ahead of the
+flop mean at SS. The first plan also capped the lead at 40 ps, its share of
+the skew budget with the flops kept within 35 ps of each other and 5 ps of
+margin. No SRAM path binds that cap. In run 010, with a lead of 42.2 ps at SS
+(30.8 ps at FF), setup into the SRAMs had 207.1 ps to spare at SS, hold from
+them 134.8 ps at SS and 141.8 ps at FF, setup from them 45.4 ps at SS, and
+hold into them 6.6 ps at FF, which a longer lead only improves. What binds
+is the skew: the latest flops stood 24.4 ps above the flop mean, so a lead
+of 50 ps keeps the skew within 80 ps less 5 ps of margin. The window is
+therefore 35 to 50 ps at SS. The tree stage builds the lead on placement
+parasitics and aims at 44 ps with each SRAM cluster within 2 ps, because
+routing took 6.9 ps of it in run 008 (40 ps built, 33.1 ps routed) and 2.2
+ps in run 010 (44 ps built, 42.2 ps routed). The rest of the hold margin
+comes from delay cells, and the hold buffers must stay under 10% of the
 standard-cell area.
 
 The neighbours on every edge are built to 350 ps of insertion. Our port
@@ -188,10 +196,25 @@ arrival at the port registers to 350 ps at SS and 240.9 ps at FF.
 On run 008 every port path met these edges at SS, but at FF 55 ``exp_data``
 outputs missed hold by up to 10.0 ps and the AHB outputs by up to 18.1 ps.
 The output registers clock at 183 to 192 ps at FF and drive the pins through
-an inverter and a buffer. The flow's constraints therefore give the ``exp``
-and AHB outputs 36 ps of hold margin, the distance from our earliest
-port-register mean at FF (204.7 ps) to the neighbours' 240.9 ps, and the
-flow's hold repair puts delay on those paths.
+an inverter and a buffer. Run 010 gave the ``exp`` and AHB outputs 36 ps of
+flow hold margin, the distance from our port-register mean at FF to the
+neighbours' edge, and still missed on 67 outputs by up to 11.9 ps. The
+margin was short because an output's hold check counts from its reference
+register's early arrival, not from the mean: at FF in run 010 that arrival
+was 183.4 ps on ``clk_fab`` and 188.2 ps on ``clk_core``, 55.0 and 50.2 ps
+before the neighbours' 238.4 ps. The flow's constraints now give these
+outputs 58 ps of hold margin, 3 ps over the larger for a tree that comes out
+a little earlier, and the flow's hold repair puts delay on those paths.
+
+The tree stage judges every arrival on placement parasitics, and routing
+moves some leaves much further than the mean: in run 010 the leaf of
+``u_dsc/count_hash`` stood at 328.6 ps on the estimate and came out at
+292.2 ps, against a mean loss of 17 ps, and 42 port registers ended under
+the 300 ps floor. The ECO stage therefore reads each port register's arrival
+on the extracted layout, and every leaf with port registers under 306 ps
+(the floor and 6 ps for the rerouting that follows) gets a clock buffer in
+front of those registers alone. On run 010's routed layout this lifted 161
+registers on 18 leaves by 22 to 27 ps, to 316 to 330 ps, before repair.
 
 ``clk_fab`` is a small tree in the north-west corner. In shift mode both
 clocks come from their pins at 100 MHz.
