@@ -67,16 +67,17 @@ foreach inst [$block getInsts] {
         dict lappend low [[$pin getNet] getName] [list $pin $late]
     }
 }
+# The names here stay apart from the pin counts in pins and the cells in cells, which the routing below reads
 set lifted {}
-dict for {net entries} $low {
-    set pins [lmap entry $entries {lindex $entry 0}]
-    set xs [lmap pin $pins {::mbd::um [lindex [[$pin getInst] getLocation] 0]}]
-    set ys [lmap pin $pins {::mbd::um [lindex [[$pin getInst] getLocation] 1]}]
+dict for {leaf entries} $low {
+    set lift_pins [lmap entry $entries {lindex $entry 0}]
+    set xs [lmap pin $lift_pins {::mbd::um [lindex [[$pin getInst] getLocation] 0]}]
+    set ys [lmap pin $lift_pins {::mbd::um [lindex [[$pin getInst] getLocation] 1]}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    insert_buffer -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] -buffer_cell $::mbd::clock_buffer \
+    insert_buffer -load_pins [lmap pin $lift_pins {sta::find_pin [$pin getName]}] -buffer_cell $::mbd::clock_buffer \
         -buffer_name port_lift -location [list $x $y]
-    lappend lifted [list [string map {\\ {}} $net] $pins [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]]
+    lappend lifted [list [string map {\\ {}} $leaf] $lift_pins [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]]
 }
 utl::info FLW 1110 "ECO: [dict size $low] clock leaves with port registers under [format %.0f $floor] ps lifted"
 
@@ -84,10 +85,10 @@ utl::info FLW 1110 "ECO: [dict size $low] clock leaves with port registers under
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 # The repair estimated the new clock nets; each lifted group's arrivals are logged for the clock report to judge
 foreach entry $lifted {
-    lassign $entry net pins before
-    set times [lmap pin $pins {get_property [sta::find_pin [$pin getName]] arrival_max_rise}]
-    utl::info FLW 1111 [format "ECO: %d port registers of %s lifted from %.1f ps to %.1f to %.1f ps" [llength $pins] $net \
-        $before [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    lassign $entry leaf lift_pins before
+    set times [lmap pin $lift_pins {get_property [sta::find_pin [$pin getName]] arrival_max_rise}]
+    utl::info FLW 1111 [format "ECO: %d port registers of %s lifted from %.1f ps to %.1f to %.1f ps" [llength $lift_pins] \
+        $leaf $before [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 repair_timing -setup -setup_margin 8 -skip_buffer_removal -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]

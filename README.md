@@ -104,10 +104,13 @@ only on the stale setup row, which is now removed):
 Also noticed and left: hold at FF is +2.7 ps against run 008's +2.9 ps. The
 synthesized count (47,162) is 5.7% under the estimate of 50,000, and
 `TOP_ENTRIES` was not moved after the topk change. The one surviving mutant
-(the export's last-beat tag written during reset) differs only while reset
-is held with a last beat just issued and cannot reach a port; a bounded
-check of 18 cycles from zero found no output difference, and induction did
-not converge, so this is not proved. The ECO's router leaves about 135
+(the export's second last-beat tag, `tag_last[1]`, still written during
+reset) can differ from the design only after a core reset of a single
+cycle: after two reset cycles the tag it copies is already 0, and the
+next tag stays in reset while it differs. The interface's minimum reset of
+8 `clk_fab` cycles excludes a single-cycle core reset. This is an argument
+from the RTL, not a proof: a bounded check of 18 cycles from zero found no
+output difference, and induction did not converge. The ECO's router leaves about 135
 spacing markers of its own between clock nets and the rails, which the
 sign-off DRC deck does not find.
 
@@ -135,7 +138,7 @@ that layout, and `doc/integration.rst` describes them with run 010's figures.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through placement, the early sign-off and the floorplan checks |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into `build/mbd/` (`WORK=` another folder); a stage runs again when its inputs' content changes |
 | `make eco` | the ECO stage: repair on the extracted routed database and incremental routing; `make final` runs it |
-| `make views` | the hand-off views of the final layout into `build/mbd/views/` (GDS, abstract LEF, Liberty at SS and FF, netlists, SPEF, SDC per mode, clock report) |
+| `make views` | the hand-off views of the final layout into `build/mbd/views/` (GDS, abstract LEF, Liberty at SS and FF with a late and an early model each, netlists, SPEF, SDC per mode, clock report) |
 | `make port-timing`, `make model-check`, `make topk-equiv` | the port paths against the neighbours' edge, the boundary models against flat timing, the topk table against the frozen one |
 | `make early` | `signoff run signoff/mbd.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
