@@ -237,8 +237,17 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {!$failed} break
     set stuck 0
     foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $route_log] {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+        # The router prints the database's name, escapes included (u_export\/exp_data\[31\]$_SDFFE_PP0P_ in
+        # run 011's first ECO, where a lookup without them found nothing and the stage stopped)
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::warn FLW 1107 "ECO: the router named $inst_name, which the database does not hold"
+            continue
+        }
+        if {[$inst findITerm $pin_name] eq "NULL"} continue
         set net [[$inst findITerm $pin_name] getNet]
         if {$net eq "NULL"} continue
         if {[$net getWire] ne "NULL"} {
