@@ -186,6 +186,18 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1108 "ECO: $crowded nets with wires over new or moved cells"
 
+# Routing only those nets held at 135 router markers with 51 new cells (run 010) but at 2,197 with 192
+# (run 011's second ECO: 1,078 shorts, mostly M2 and M3, after ten passes), where the 18 port lifts and 166
+# hold buffers sit among kept wires. So every signal net now loses its wires and keeps its guides, and the
+# router lays the whole layout again, as the first detailed route did from the same guides.
+set changed [dict size $touched]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+    }
+}
+utl::info FLW 1109 "ECO: $changed nets changed or crowded, [dict size $touched] nets routed again"
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -224,15 +236,13 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1106 "ECO: $rerouted nets to route in detail, $kept nets keep their wires"
 
-# Ten passes: in run 010 the count fell to 139 by the seventh pass and held there (86 M1 and 49 M2 spacing
-# violations that the router reads on kept wires; the same layout read back with 108 nets removed showed 119),
-# so sign-off's DRC judges what is left.
+# Up to thirty passes: the first detailed route of run 011 reached 0 violations in nine.
 # The router can stop in pin access (DRT-1231) on a pin whose net kept its wires, next to a new cell. That
 # net loses its wires and gets its first global route's guides back, and the router runs again.
 set drc_report $::mbd::reports/eco_drc.rpt
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     set stuck 0
