@@ -87,12 +87,13 @@ faults that we found while writing the specification and the RTL.
        not balance, and the SRAM hold offset on top of flop skew exceeded
        80 ps.
      - Gates for groups of eight entries, every branch balanced below the
-       taps, the window split as flops 35 ps, SRAMs 35 to 40 ps early and
-       5 ps margin.
+       taps, and the SRAM pins 35 to 50 ps ahead of the flop mean, the
+       upper end from the skew budget (first 35 to 40 ps; no SRAM path
+       binds it, run 010).
      - Clock report per sink class at SS and FF and the hold-buffer share,
-       both project scripts on the final layout. Run 010: skew 71.7 ps at
-       SS and 54.9 ps at FF over flops and SRAM pins, hold buffers 3.27%,
-       SRAM pins 42.2 ps ahead at SS (over 40, listed as pending).
+       both project scripts on the final layout. Run 011: skew 75.6 ps at
+       SS and 56.8 ps at FF over flops and SRAM pins, hold buffers 3.48%,
+       SRAM pins 43.1 ps ahead at SS.
    * - R9
      - medium
      - The south strip was 68 to 78% full after growth, with 19 um under the
@@ -119,12 +120,13 @@ faults that we found while writing the specification and the RTL.
      - The port registers' clock arrival is kept between 300 and 350 ps at
        SS, the port paths are timed again with the neighbours' edge (350 ps
        at SS, 350 ps times our FF to SS insertion ratio at FF), and the
-       flow gives the outputs 36 ps of hold margin.
+       flow gives the outputs 58 ps of hold margin (row D7).
      - ``scripts/port_timing`` and ``scripts/clock_report`` on the final
-       layout. Run 010: every port path meets setup at both corners and hold
-       at SS; at FF 58 ``exp`` and 9 AHB outputs miss hold by up to 11.9 ps
-       against 238.4 ps, and 42 port registers arrive from 292.2 ps at SS.
-       Both stand in the pending list.
+       layout. Run 010: 67 outputs missed hold at FF by up to 11.9 ps
+       against 238.4 ps, and 42 port registers arrived from 292.2 ps at SS.
+       Run 011: every port path meets setup and
+       hold at both corners (worst hold +8.7 ps at FF on ``irq``), and the
+       port registers arrive at 307.7 to 341.4 ps at SS (row D8).
    * - S2
      - high
      - A core reset alone cleared the core's request detector while the fab
@@ -198,5 +200,38 @@ faults that we found while writing the specification and the RTL.
      - Extraction runs in a session of its own, kept nets lose their guides,
        and nets whose guides cross a new cell are routed again.
      - Run 009's experiments and run 010's ECO (542 nets routed again, DRC
-       0 at sign-off).
+       0 at sign-off). With 192 new cells in run 011 the same routing of
+       the changed and crowded nets ended at 2,197 router violations, so
+       the ECO now lays every signal net again from its guides.
+   * - D7
+     - medium
+     - The flow's output hold margin (36 ps) was the distance from our
+       port-register mean at FF to the neighbours' edge, but an output's
+       hold check counts from its reference register's early arrival, 14 to
+       20 ps before the mean; run 010 missed hold at FF on 67 outputs by up
+       to 11.9 ps against the neighbours' edge.
+     - 58 ps, from the reference registers' early arrivals at FF (183.4 and
+       188.2 ps in run 010) to the neighbours' 238.4 ps, with 3 ps over.
+     - ``scripts/port_timing`` on the final layout; run 011: worst output hold at FF +10.3 ps (``exp_last``) and +8.7 ps
+       (``irq``) against 238.7 ps.
+   * - D8
+     - medium
+     - The tree stage judged the port registers' arrival on placement
+       parasitics, which put the leaf of ``u_dsc/count_hash`` 36 ps later
+       than routing did (328.6 against 292.2 ps in run 010); 42 port
+       registers ended under the 300 ps floor.
+     - The ECO reads the arrivals on the extracted layout and puts a clock
+       buffer in front of the port registers of each leaf under 306 ps.
+     - ``scripts/clock_report`` on the final layout; run 011: 160 port registers on 18 leaves lifted, port
+       registers at 307.7 to 341.4 ps at SS.
+   * - D9
+     - medium
+     - ``write_timing_model`` analyses the late side only, so the boundary
+       model gave each output its late clock-to-output, and output hold at
+       the top read up to 23.5 ps optimistic (run 010).
+     - An early model per corner beside the late one, with each
+       clock-to-output arc at the output's early arrival; the top reads
+       the late one with ``-max`` and the early one with ``-min``.
+     - ``scripts/model_check`` with a bad case that holds the late arcs in
+       the early model; run 011: every port group within 2.1 ps of flat timing.
 

@@ -11,10 +11,10 @@ The chip places eight instances, one per pipe. Each has the traffic manager on
 its west edge, the packet pipeline along its south edge, the telemetry DMA on
 its east edge and the AHB-Lite interconnect on its north edge. What the ports
 do is defined in the MBD interface document, and how the block is built in the
-MBD design plan. Figures measured on a layout name their run. Run 010 is the
-latest recorded layout. Sign-off reads ``SIGNOFF PASS`` on it, but the block
-is not signed off, because four of the project's own checks miss (the README
-lists them); two of them concern the ports and are described below.
+MBD design plan. Figures measured on a layout name their run. Run 011 is the
+latest recorded layout and the one that release 1.0 is made from: sign-off
+reads ``SIGNOFF PASS`` on it, and every one of the project's own checks
+passes.
 
 Outline
 -------
@@ -28,7 +28,7 @@ core                      248.454 x 154.440 um, 1.08 um inside every die edge
 macros                    18 fakeram_256x64 (16 in the ring band in the north-east,
                           2 for the flow log) and 4 fakeregfile_128x64 (sketch), the
                           log and sketch macros against the south core edge
-standard cells (run 010)  49,976 cells, 6,837.8 um\ :sup:`2`
+standard cells (run 011)  50,195 cells, 6,856.9 um\ :sup:`2`
 signal pins               508, on M4 at the west and east edges and on M5 at the
                           north and south edges
 signal routing            M1 to M7
@@ -76,10 +76,10 @@ pin with the constraints' derates.
 
 ========  ========  =======  ============  ==================  =======================
 clock     function  shift    uncertainty,  insertion SS / FF,  port registers SS / FF,
-                             setup / hold  run 010             run 010
+                             setup / hold  run 011             run 011
 ========  ========  =======  ============  ==================  =======================
-clk_core  1.0 GHz   100 MHz  30 / 10 ps    342.9 / 233.5 ps    292.2 to 339.0 /
-                                                               197.8 to 229.7 ps
+clk_core  1.0 GHz   100 MHz  30 / 10 ps    345.5 / 235.6 ps    307.7 to 341.4 /
+                                                               207.8 to 231.6 ps
 clk_fab   400 MHz   100 MHz  75 / 10 ps    317.4 / 207.8 ps    314.2 to 317.4 /
                                                                204.6 to 207.8 ps
 ========  ========  =======  ============  ==================  =======================
@@ -129,32 +129,33 @@ captures late, which eats the neighbour's hold margin. So ``make port-timing``
 (``scripts/port_timing``) times every functional port path again with the
 budgets unchanged and the outside edge moved to 350 ps at SS. The neighbours
 give no FF figure, so the FF edge is 350 ps scaled by our own tree's FF to SS
-ratio, 350 x 233.5 / 342.9 = 238.4 ps on run 010 (240.9 ps on run 008).
+ratio, 350 x 235.6 / 345.5 = 238.7 ps on run 011 (238.4 ps on run 010).
 
-.. table:: Worst port slack against the neighbours' edge, run 010 (ps)
+.. table:: Worst port slack against the neighbours' edge, run 011 (ps)
 
    ======  ========  ===  =========================  =====================================================
    corner  clock     dir  setup                      hold
    ======  ========  ===  =========================  =====================================================
-   SS      clk_core  in   70.7 (``dsc_queue[4]``)    123.5
-   SS      clk_core  out  338.8                      15.5 (``exp_data[20]``)
-   SS      clk_fab   in   562.2                      115.5
-   SS      clk_fab   out  1,278.5                    23.4 (``irq``)
-   FF      clk_core  in   240.9                      65.8
-   FF      clk_core  out  434.4                      -9.2 (``exp_data[20]``, register clocked at 185.1)
-   FF      clk_fab   in   719.2                      63.0
-   FF      clk_fab   out  1,369.1                    -11.9 (``irq``, register clocked at 183.0)
+   SS      clk_core  in   77.0 (``dsc_queue[5]``)    122.7
+   SS      clk_core  out  324.4                      49.3 (``exp_last``)
+   SS      clk_fab   in   564.2                      115.4
+   SS      clk_fab   out  1,230.3                    65.2 (``irq``)
+   FF      clk_core  in   243.2                      64.0
+   FF      clk_core  out  432.6                      10.3 (``exp_last``, register clocked at 188.7)
+   FF      clk_fab   in   720.0                      63.4
+   FF      clk_fab   out  1,345.7                    8.7 (``irq``, register clocked at 183.0)
    ======  ========  ===  =========================  =====================================================
 
-On run 010, 58 ``exp`` outputs and 9 AHB outputs miss hold at FF by up to
-9.2 and 11.9 ps against the neighbours' edge (run 008: 10.0 and 18.1 ps). The
-flow repairs these outputs with 36 ps of hold margin (the MBD design plan,
-section Clocks and resets), which read +5.1 ps in the flow's own view of the
-routed layout. The margin was taken from late-analysis arrivals, while the
-hold check counts from the early one, 14 to 20 ps earlier at FF, which is the
-likely cause of the difference. Until
-it is, the chip should count these outputs' hold at FF as open and time them
-flat.
+Every port path meets setup and hold against the neighbours' edge at both
+corners. The output registers clock at about 183 to 190 ps at FF and drive
+the pins through an inverter and a buffer, so the flow puts delay on the
+``exp`` and AHB outputs: its constraints give them 58 ps of hold margin,
+counted from their reference register's early arrival at FF, which lies 50
+to 55 ps before the neighbours' edge (the MBD design plan, section Clocks and
+resets). Run 010, with 36 ps counted from the mean, missed hold at FF on 67
+outputs by up to 11.9 ps. The margin that is left, 8.7 ps on ``irq`` at FF,
+is what the chip may lose on these outputs to its own clock skew between an
+mbd instance and its neighbour.
 
 Resets
 ------
@@ -291,11 +292,11 @@ must keep that pitch, and a mirrored instance has a different pattern, which
 the chip's grid must follow.
 
 The static drop inside the block is measured with ideal supplies at the 23
-pin straps of each net, at TT, with the workload run's power (192.0 mW per
-instance on run 010) and every macro taken as active. The limit is 2% on each
+pin straps of each net, at TT, with the workload run's power (192.2 mW per
+instance on run 011) and every macro taken as active. The limit is 2% on each
 rail.
 
-.. table:: Static drop, run 010 (sign-off ``ir``)
+.. table:: Static drop, run 011 (sign-off ``ir``)
 
    ====  ===============  ============================================
    rail  drop             worst point
@@ -310,7 +311,7 @@ row back its M5 vias (the MBD design plan, section Power).
 
 In a hierarchy the levels' drops add. The block's figures start from ideal
 pins, so the chip's own drop from its bumps to mbd's M9 straps comes on top,
-and the chip must keep its share within the rest of the 2%. On run 010's
+and the chip must keep its share within the rest of the 2%. On run 011's
 figures that rest is 0.87% (6.1 mV) on VDD and 0.82% (5.8 mV) on VSS at TT.
 
 Halos and keep-outs
@@ -393,7 +394,9 @@ it compares. At the top, give ``rst_core_n`` and ``ahb_hresetn`` their bound
 to the synchronizers from the flat netlist, or read their setup arcs as
 including our clock arrival. ``make model-check-bad`` must see it reject a
 model whose setup arc on ``dsc_len`` is 50 ps late, and early models that hold
-the late clock-to-output arcs.
+the late clock-to-output arcs. On run 011 every port group lies within 2.1 ps
+of flat timing at SS and FF (0.0 ps on the inputs, the resets included), so
+the chip may time mbd's ports on the abstract and the two models.
 
 What rests on estimates
 -----------------------
@@ -401,13 +404,13 @@ What rests on estimates
 * The SRAM macros have one Liberty view, a typical one, for every corner, so
   their delays are the same at SS and FF. The constraints derate them by 0.90
   early and 1.10 late, twice the cells' margin. Every path into or out of a
-  macro rests on this, as do the SRAM hold margin and clock lead (run 010:
-  42.2 ps ahead of the flop mean at SS, in the plan's 35 to 50 ps) and
+  macro rests on this, as do the SRAM hold margin and clock lead (run 011:
+  43.1 ps ahead of the flop mean at SS, in the plan's 35 to 50 ps) and
   the sketch's read-add-write stage with its macro clock-to-output of about
   240 ps.
 * The timing models carry no derate, so the chip's derates apply to their
   arcs, and the doubled SRAM derate inside the block is lost there.
-* Of run 010's 192.0 mW, 174.8 mW is macro power, which is only what the
+* Of run 011's 192.2 mW, 174.8 mW is macro power, which is only what the
   macros' Liberty states plus 5 mW for each fakeram_256x64 and 3 mW for each
   fakeregfile_128x64, all taken as active. The power and the static drop are
   estimates for that reason, and the workload's activity comes from a run
@@ -417,5 +420,5 @@ What rests on estimates
   so sign-off traced the metal to the cells' pins instead.
 * ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
   same extraction.
-* The neighbours' FF latency (238.4 ps on run 010) is scaled from our own
+* The neighbours' FF latency (238.7 ps on run 011) is scaled from our own
   tree, not given by the neighbours.

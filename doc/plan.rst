@@ -142,7 +142,9 @@ With these margins, run 010 read +25.1 ps after the tree, +20.4 ps at global
 route and +6.7 ps on the extracted routed layout, so routing took 13.7 ps and
 the whole way from the tree 18.4 ps, within the 25 ps kept. The ECO stage
 then repaired hold on the extracted layout and sign-off read +13.6 ps of
-setup.
+setup. Run 011 read the same +25.1, +20.4 and +5.3 ps up to the extracted
+routed layout; after its ECO, which routed the whole layout again, sign-off
+read +14.4 ps.
 
 Hold repair after the tree keeps 10 ps, since run 008's extracted layout read
 about 7 ps less hold at FF than the tree stage had estimated (+9.3 ps after
@@ -213,8 +215,11 @@ moves some leaves much further than the mean: in run 010 the leaf of
 the 300 ps floor. The ECO stage therefore reads each port register's arrival
 on the extracted layout, and every leaf with port registers under 306 ps
 (the floor and 6 ps for the rerouting that follows) gets a clock buffer in
-front of those registers alone. On run 010's routed layout this lifted 161
-registers on 18 leaves by 22 to 27 ps, to 316 to 330 ps, before repair.
+front of those registers alone. On run 010's routed layout this lifted 162
+registers on 18 leaves by 21 to 27 ps, to 316 to 330 ps, before repair. In
+run 011 it lifted 160 registers on 18 leaves, and the port registers came out
+at 307.7 to 341.4 ps at SS. With 192 new cells the ECO lays every signal net
+again from its guides (the MBD design review, row D6).
 
 ``clk_fab`` is a small tree in the north-west corner. In shift mode both
 clocks come from their pins at 100 MHz.

@@ -137,3 +137,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,838
      - 010_clean_signoff_pass.rst
+   * - 011
+     - commit 5eeabb3 (topk tree)
+     - GDS, make signoff from a clean checkout with every step passing; release 1.0
+     - +14.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 6,857
+     - 011_clean_signoff_every_step.rst
