@@ -95,6 +95,20 @@ failed as expected:
 
 ``make signoff`` exited 0.
 
+Release
+-------
+
+With the pending list emptied and the run's record committed (commit
+a88275e), ``signoff run signoff/mbd.toml --release`` on the same layout in
+the clone read:
+
+::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS mbd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is made from this run.
+
 .. list-table::
    :header-rows: 1
 
