@@ -213,7 +213,8 @@ writes, with an OKAY response.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4D42, [15:8] version 1, [7:0] ``TOP_ENTRIES``
+     - [31:16] 0x4D42, [15:8] version (1 in release 1.0, 2 in release 1.1),
+       [7:0] ``TOP_ENTRIES``
    * - 0x004
      - ``CTRL``
      - WO
@@ -222,7 +223,8 @@ writes, with an OKAY response.
      - ``CONFIG``
      - RW
      - [5:0] ``DECIM`` (keep one sweep in ``DECIM``\ +1), [14:8] ``POST``
-       (kept samples after the trigger sample)
+       (kept samples after the trigger sample), [15] ``AUTO_ARM`` (release
+       1.1; reads as 0 and ignores writes in release 1.0)
    * - 0x00C
      - ``STATUS``
      - RO
@@ -244,6 +246,12 @@ writes, with an OKAY response.
      - ``LOG_INFO``
      - RO
      - [9:0] log count, [31:16] dropped descriptors (saturates at 65,535)
+   * - 0x020
+     - ``LAST_FRAME``
+     - RO
+     - release 1.1 (reads as 0 in release 1.0): [15:0] dropped descriptors of
+       the last frame whose export has ended, [31:16] frames whose export has
+       ended since the core reset, modulo 65,536
    * - 0x100 + 4\ *n*
      - ``MAP``\ [\ *n*\ ], *n* = 0..15
      - RW
@@ -537,3 +545,101 @@ Where requests meet
 * The sketch's read and write ports can address one counter in the same
   cycle. The design forwards the newer sum, and the result is as if every
   descriptor were applied in order.
+
+Continuous capture (release 1.1)
+--------------------------------
+
+Release 1.1 adds continuous capture. Nothing changes at the ports, in the
+frame format or in any latency above; the changes are ``CONFIG.AUTO_ARM``,
+the register ``LAST_FRAME`` and ``ID.version``, which reads 2. Release 1.0
+behaves as if ``AUTO_ARM`` were 0 and has no ``LAST_FRAME``.
+
+The re-arm. In every cycle in which the state is done and ``AUTO_ARM`` is 1,
+the block arms exactly as a write of ``CTRL.ARM`` that lands in that cycle
+would: it copies ``DECIM`` and ``POST`` as the registers hold them in that
+cycle, clears ``TRIG_INFO``, ``LOG_INFO`` and the valid sample count, and the
+state is clearing from the next cycle. With ``AUTO_ARM`` held at 1, the state
+is done for exactly one cycle, the *done cycle*: it is entered at the edge
+after the one that ends the last handshake of the frame (the edge that sets
+``IRQ_STATUS.export_done``), and the re-arm is made in it, so the done cycle
+and the cycle of the re-arm are the same cycle. When ``AUTO_ARM`` becomes 1
+while the state is already done, the re-arm is made in the first cycle in
+which the register reads 1, which is the cycle after the write lands. A
+window that is disarmed never reaches done, so it is not re-armed; nor is
+the idle state after reset.
+
+``LAST_FRAME``. At the edge at which the state becomes done (frozen to done),
+``LAST_FRAME[15:0]`` is loaded with the dropped-descriptor count of the
+frame that has just ended (``LOG_INFO[31:16]`` as it stands in the last
+frozen cycle, saturated at 65,535 as there), and ``LAST_FRAME[31:16]`` with
+its own value plus 1, modulo 65,536. So the first frame after the core reset
+reads 1, and the 65,536th reads 0. The register holds until the next such
+edge, whatever ``AUTO_ARM`` is. The descriptors that a frame counts are all
+in ``LOG_INFO`` before its last frozen cycle, since the export takes more
+cycles than the descriptor path.
+
+What software sees. ``IRQ_STATUS.export_done`` is set at the edge that
+enters the done cycle, as in release 1.0, and ``irq`` follows the core's
+interrupt register by three ``clk_fab`` edges. With ``AUTO_ARM`` set, the
+re-arm clears ``TRIG_INFO`` and ``LOG_INFO`` at the edge after the done
+cycle, before any handler can read them: a read performed after that edge
+shows the next window (trigger fields 0 until its trigger, log and dropped
+counts of its own descriptors). Software takes the trigger fields and the
+log count of a frame from its header, and its dropped count and its number
+from ``LAST_FRAME``, read in one access, before the next frame ends.
+``STATUS.state`` reads 5 only in the done cycle and 1 (clearing) after it.
+
+Frames can follow each other closely. With *N* beats in a frame, the next
+done cycle comes at least 138 + *N* cycles after a done cycle: 128 cycles of
+clearing, 3 cycles from the first armed cycle to the earliest freeze (a
+trigger on a row 0 whose sweep is broken by the next row, with ``POST`` 0),
+and the export with its 7 cycles of pipeline. The shortest frame has 65
+beats, so ``LAST_FRAME`` can be overwritten 203 cycles (203 ns) after it is
+loaded. A handler that reads it later than the next done cycle loses that
+frame's dropped count, and the frame number tells how many frames were
+missed. The handler order is fixed by that: first clear
+``IRQ_STATUS.export_done``, then read ``LAST_FRAME``. A frame that ends after
+the clear sets the bit again, since an event wins over a clear at the same
+edge, so ``irq`` rises again, and an unchanged frame number means no new
+frame. The other order loses the interrupt of a frame that ends between the
+read and the clear.
+
+Stopping continuous capture takes two writes in this order: ``AUTO_ARM`` to
+0, then ``CTRL.DISARM``. When the disarm lands, the state decides what
+follows: clearing, armed or post-trigger return to idle, frozen sends its
+frame and stays in done, and done stays there. The other order can leave
+the block armed, because a disarm that lands while frozen or in the done
+cycle has no effect and the re-arm follows it.
+
+A core reset ends a frame whose export is running without ``exp_last``, as in
+release 1.0, so the receiver of the stream must be reset with
+``rst_core_n`` too. After a core reset software finds ``AUTO_ARM`` reading 0
+and the frame number restarted, and sets the block up again.
+
+Writes to ``CONFIG`` must give 0 in the bits that the register map does not
+list. Release 1.0 ignored bit 15, so a driver written for it that sets the
+bit starts continuous capture on release 1.1.
+
+Where requests meet the re-arm:
+
+* A ``CTRL.ARM`` write that lands in the done cycle, with ``AUTO_ARM`` 1:
+  one arm, the same as the re-arm alone.
+* A ``CTRL.DISARM`` write that lands in the done cycle has no effect, as in
+  state done in release 1.0, and the re-arm is made. A disarm that lands in
+  a later cycle, while clearing, armed or post-trigger, returns to idle as
+  usual; with ``AUTO_ARM`` still 1, idle is not re-armed.
+* ``AUTO_ARM`` written to 0 in a write that lands while the export runs
+  (frozen), up to the last frozen cycle: the register is 0 in the done cycle,
+  no re-arm is made, and the state stays done until a ``CTRL.ARM`` write.
+  ``LAST_FRAME`` is still loaded.
+* ``AUTO_ARM`` written to 0 in a write that lands in the done cycle: the
+  register is still 1 in that cycle, so the re-arm is made; the window that
+  it starts is not re-armed at its end.
+* A ``CONFIG`` write that lands in the done cycle: the re-arm copies the old
+  ``DECIM`` and ``POST``, and the new values apply from the window after.
+* A read of ``LAST_FRAME`` performed in the last frozen cycle, the cycle that
+  ends with the load edge, returns the previous frame's values; one performed
+  in the done cycle or later returns the new ones.
+* A core reset clears ``AUTO_ARM`` and ``LAST_FRAME`` with every other
+  register, and stops a running export as in release 1.0; the frame count
+  starts again from 0.
