@@ -1,0 +1,34 @@
+# Sign-off configuration of mbd release 1.1: continuous capture, made as an ECO on the released layout
+include = ["signoff/mbd_eco1.limits.toml", "signoff/mbd_common.toml"]
+design = "$work/src/design.json"
+patience = 4
+
+[vars]
+work = "build/mbd_eco1"
+
+# Equivalence is against the patched RTL's own synthesis
+[files]
+synth = "$work/synth/results/1_synth.v"
+odb = "$work/results/6_final.odb"
+gds = "$work/results/6_final.gds"
+
+# The released final database is the start: release 1.1 keeps its ports, pins, outline and every placed cell
+[frozen]
+start = "build/mbd/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "netlist, logic and base_layers change with the new registers and their logic; the wires change on the rerouted nets"
+
+# Size of the change: 209 cells of logic with 33 flops, a buffer for each of the 39 released nets it reads,
+# and the repairs' buffers; at most twice the logic
+[[goal]]
+figure = "cells_added"
+max = 418
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# At most 3% of the 51,933 signal nets
+[[goal]]
+figure = "nets_rerouted"
+max = 1558
