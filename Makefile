@@ -105,71 +105,120 @@ check-flow-guards: place
 ci:
 	bash scripts/ci.sh
 
-# Checks of the final layout, each with a bad case that it must reject
-FINAL_DB := $(RESULTS)/6_final.odb
-REPORTS := $(WORK)/reports
 
-.PHONY: signoff signoff-run clock-report clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad \
-	check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad
+# Checks of a final layout, each with a bad case that it must reject. They run on release 1.0 (build/mbd,
+# targets as named) and on the release 1.1 ECO (build/mbd_eco1, targets ending in -eco1).
+VIEWS_INPUTS = flow/views.tcl flow/views_setup.tcl flow/setup.tcl $(wildcard constraints/*.sdc) scripts/views \
+	scripts/clock_report scripts/clock_report.tcl flow/clock_targets.tcl
 
-# A release run adds SIGNOFF_ARGS=--record, whose figures runs/signoff.csv then keeps
-SIGNOFF_ARGS ?=
+# $(1): target suffix, $(2): work folder, $(3): stage that makes the final layout
+define layout_checks
+.PHONY: clock-report$(1) clock-report-bad$(1) hold-buffers$(1) hold-buffers-bad$(1) vt-share$(1) vt-share-bad$(1) \
+	check-final-floorplan$(1) scan-sim$(1) scan-sim-bad$(1) reset-sim$(1) reset-sim-bad$(1) port-timing$(1) \
+	port-timing-bad$(1) views$(1) views-bad$(1) model-check$(1) model-check-bad$(1)
 
-signoff-run: final
-	signoff run signoff/mbd.toml -D work=$(WORK) -j 8 $(SIGNOFF_ARGS)
+clock-report$(1): $(3)
+	scripts/clock_report --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --report $(2)/reports/clock_report.txt
 
-clock-report: final
-	scripts/clock_report --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --report $(REPORTS)/clock_report.txt
+clock-report-bad$(1): $(3)
+	@if scripts/clock_report --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --patch tests/cases/late_clock_pin.tcl \
+		--report $(2)/reports/clock_report_bad.txt > $(2)/reports/clock_report_bad.log 2>&1; then \
+		echo "clock-report-bad$(1): a late clock pin passed" >&2; exit 1; fi
+	@grep "MISS SS func clk_core: insertion" $(2)/reports/clock_report_bad.txt
+	@echo "clock-report-bad$(1): failed as expected"
 
-clock-report-bad: final
-	@if scripts/clock_report --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --patch tests/cases/late_clock_pin.tcl --report $(REPORTS)/clock_report_bad.txt \
-		> $(REPORTS)/clock_report_bad.log 2>&1; then echo "clock-report-bad: a late clock pin passed" >&2; exit 1; fi
-	@grep "MISS SS func clk_core: insertion" $(REPORTS)/clock_report_bad.txt
-	@echo "clock-report-bad: failed as expected"
+hold-buffers$(1): $(3)
+	scripts/hold_buffers $(2)/results/6_final.odb
 
-hold-buffers: final
-	scripts/hold_buffers $(FINAL_DB)
+hold-buffers-bad$(1): $(3)
+	@if scripts/hold_buffers $(2)/results/6_final.odb tests/cases/heavy_hold_repair.tcl > $(2)/reports/hold_buffers_bad.log 2>&1; then \
+		echo "hold-buffers-bad$(1): 12% of hold buffers passed" >&2; exit 1; fi
+	@grep "MISS hold" $(2)/reports/hold_buffers_bad.log
+	@echo "hold-buffers-bad$(1): failed as expected"
 
-hold-buffers-bad: final
-	@if scripts/hold_buffers $(FINAL_DB) tests/cases/heavy_hold_repair.tcl > $(REPORTS)/hold_buffers_bad.log 2>&1; then \
-		echo "hold-buffers-bad: 12% of hold buffers passed" >&2; exit 1; fi
-	@grep "MISS hold" $(REPORTS)/hold_buffers_bad.log
-	@echo "hold-buffers-bad: failed as expected"
+vt-share$(1): $(3)
+	scripts/vt_share $(2)/results/6_final.odb
 
-vt-share: final
-	scripts/vt_share $(FINAL_DB)
+vt-share-bad$(1): $(3)
+	@if scripts/vt_share $(2)/results/6_final.odb tests/cases/slvt_heavy.tcl > $(2)/reports/vt_share_bad.log 2>&1; then \
+		echo "vt-share-bad$(1): 30% of SLVT passed" >&2; exit 1; fi
+	@grep "MISS slvt" $(2)/reports/vt_share_bad.log
+	@echo "vt-share-bad$(1): failed as expected"
 
-vt-share-bad: final
-	@if scripts/vt_share $(FINAL_DB) tests/cases/slvt_heavy.tcl > $(REPORTS)/vt_share_bad.log 2>&1; then \
-		echo "vt-share-bad: 30% of SLVT passed" >&2; exit 1; fi
-	@grep "MISS slvt" $(REPORTS)/vt_share_bad.log
-	@echo "vt-share-bad: failed as expected"
-
-check-final-floorplan: final
-	MBD_CHECK_DB=$(FINAL_DB) $(CHECK)
+check-final-floorplan$(1): $(3)
+	MBD_CHECK_DB=$(2)/results/6_final.odb $(CHECK)
 
 # Scan shift through every chain, and the four-state reset, on the final netlist
-FINAL_NETLIST := $(RESULTS)/6_final.v
+scan-sim$(1): $(3)
+	scripts/scan_sim $(2)/results/6_final.v
 
-scan-sim: final
-	scripts/scan_sim $(FINAL_NETLIST)
-
-reset-sim: final
-	scripts/reset_sim $(FINAL_NETLIST)
+reset-sim$(1): $(3)
+	scripts/reset_sim $(2)/results/6_final.v
 
 # Each bad netlist must fail its simulation with the message its case names
-scan-sim-bad: SIMULATION := scan_sim
-reset-sim-bad: SIMULATION := reset_sim
-scan-sim-bad reset-sim-bad: final
-	@for case in tests/cases/$(SIMULATION)_*.py; do \
-		name=$$(basename $$case .py); \
-		expect=$$(sed -n 's/^# expect: //p' $$case); \
-		if scripts/$(SIMULATION) $(FINAL_NETLIST) --patch $$case --work $(REPORTS)/$$name > $(REPORTS)/$$name.log 2>&1; \
-			then echo "$$case: a bad netlist passed" >&2; exit 1; fi; \
-		grep -q "$$expect" $(REPORTS)/$$name.log || \
-			{ echo "$$case: failed without $$expect, see $(REPORTS)/$$name.log" >&2; exit 1; }; \
-		echo "$$case: failed with $$expect"; \
+scan-sim-bad$(1): SIMULATION := scan_sim
+reset-sim-bad$(1): SIMULATION := reset_sim
+scan-sim-bad$(1) reset-sim-bad$(1): $(3)
+	@for case in tests/cases/$$(SIMULATION)_*.py; do \
+		name=$$$$(basename $$$$case .py); \
+		expect=$$$$(sed -n 's/^# expect: //p' $$$$case); \
+		if scripts/$$(SIMULATION) $(2)/results/6_final.v --patch $$$$case --work $(2)/reports/$$$$name > $(2)/reports/$$$$name.log 2>&1; \
+			then echo "$$$$case: a bad netlist passed" >&2; exit 1; fi; \
+		grep -q "$$$$expect" $(2)/reports/$$$$name.log || \
+			{ echo "$$$$case: failed without $$$$expect, see $(2)/reports/$$$$name.log" >&2; exit 1; }; \
+		echo "$$$$case: failed with $$$$expect"; \
 	done
+
+# Port paths against the neighbours' clock insertion instead of our own mean arrival
+port-timing$(1): $(3)
+	scripts/port_timing --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --report $(2)/reports/port_timing.txt
+
+port-timing-bad$(1): $(3)
+	@if scripts/port_timing --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --patch tests/cases/early_port_register.tcl \
+		--report $(2)/reports/port_timing_bad.txt > $(2)/reports/port_timing_bad.log 2>&1; then \
+		echo "port-timing-bad$(1): an exp_data register on the clock pin passed" >&2; exit 1; fi
+	@grep "MISS SS clk_core output hold: .* at exp_data\[0\]," $(2)/reports/port_timing_bad.txt
+	@echo "port-timing-bad$(1): failed as expected"
+
+# Hand-off views of the final layout for chip integration, and their timing models held to the flat timing
+views$(1): $(3)
+	@MBD_WORK=$(2) flow/stage.sh views $(2)/views/mbd.lef final "$(SETTINGS)" $(VIEWS_INPUTS) -- \
+		scripts/views --results $(2)/results --out $(2)/views --work $(2)/reports/views
+
+# Each bad abstract must fail the views' checks with the message its case names
+views-bad$(1): views$(1)
+	@for case in tests/cases/views_*.py; do \
+		name=$$$$(basename $$$$case .py); \
+		expect=$$$$(sed -n 's/^# expect: //p' $$$$case); \
+		if scripts/views --check --results $(2)/results --out $(2)/views --work $(2)/reports/views --patch $$$$case \
+			> $(2)/reports/$$$$name.log 2>&1; then echo "$$$$case: a bad abstract passed" >&2; exit 1; fi; \
+		grep -q "$$$$expect" $(2)/reports/$$$$name.log || \
+			{ echo "$$$$case: failed without $$$$expect, see $(2)/reports/$$$$name.log" >&2; exit 1; }; \
+		echo "$$$$case: failed with $$$$expect"; \
+	done
+
+model-check$(1): views$(1)
+	scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --report $(2)/reports/model_check.txt
+
+# The check must reject a model whose setup arc on one descriptor input is 50 ps late, and an early model
+# that holds the late clock-to-output arcs
+model-check-bad$(1): views$(1)
+	@if scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --patch tests/cases/model_check_late_arc.py \
+		--report $(2)/reports/model_check_bad.txt > $(2)/reports/model_check_bad.log 2>&1; then \
+		echo "model-check-bad$(1): a late setup arc passed" >&2; exit 1; fi
+	@grep "MISS SS setup dsc_len" $(2)/reports/model_check_bad.txt
+	@if scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --patch tests/cases/model_check_early_as_late.py \
+		--report $(2)/reports/model_check_bad_early.txt > $(2)/reports/model_check_bad_early.log 2>&1; then \
+		echo "model-check-bad$(1): an early model with the late clock-to-output passed" >&2; exit 1; fi
+	@grep "MISS SS hold exp_valid" $(2)/reports/model_check_bad_early.txt
+	@echo "model-check-bad$(1): failed as expected"
+endef
+
+$(eval $(call layout_checks,,build/mbd,final))
+$(eval $(call layout_checks,-eco1,build/mbd_eco1,eco1-final))
+
+LAYOUT_CHECKS := port-timing port-timing-bad views views-bad model-check model-check-bad check-final-floorplan clock-report \
+	clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 # The topk table after its post-freeze tree change, against the table at freeze; the bad case moves a tie
 .PHONY: topk-equiv topk-equiv-bad
@@ -182,9 +231,20 @@ topk-equiv-bad:
 	@grep "FAIL, not shown equivalent" $(WORK)/topk_equiv_bad.log
 	@echo "topk-equiv-bad: failed as expected"
 
-# The whole sign-off run and every project check, each run to its end
-SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad port-timing port-timing-bad views views-bad model-check model-check-bad check-final-floorplan clock-report clock-report-bad hold-buffers hold-buffers-bad \
-	vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
+# A release run adds SIGNOFF_ARGS=--record, whose figures runs/signoff.csv then keeps
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-run signoff-run-eco1
+
+signoff-run: final
+	signoff run signoff/mbd.toml -D work=$(WORK) -j 8 $(SIGNOFF_ARGS)
+
+signoff-run-eco1: eco1-final
+	signoff run signoff/mbd_eco1.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.0 and then release 1.1, each with its sign-off run and every project check, each run to its end
+SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad $(LAYOUT_CHECKS) \
+	signoff-run-eco1 frame-count-proof frame-count-proof-bad $(addsuffix -eco1,$(LAYOUT_CHECKS))
 
 signoff: final
 	@failed=""; \
@@ -195,54 +255,77 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# Port paths against the neighbours' clock insertion instead of our own mean arrival
-.PHONY: port-timing port-timing-bad
+# Release 1.1: continuous capture, made as an ECO on the released layout. The frozen design stays as it is;
+# the patches in eco/ apply to a copy of its sources, which every release 1.1 step reads.
+ECO1 := build/mbd_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(wildcard eco/*.patch)
 
-port-timing: final
-	scripts/port_timing --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --report $(REPORTS)/port_timing.txt
+.PHONY: eco1-src
+eco1-src:
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r rtl model tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	@python3 eco/copy_design.py design.json $(ECO1_SRC) > $(ECO1_SRC)/design.json
+	@echo "eco1-src: $(ECO1_SRC) patched with $(notdir $(ECO1_PATCHES))"
 
-port-timing-bad: final
-	@if scripts/port_timing --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef --patch tests/cases/early_port_register.tcl \
-		--report $(REPORTS)/port_timing_bad.txt > $(REPORTS)/port_timing_bad.log 2>&1; then \
-		echo "port-timing-bad: an exp_data register on the clock pin passed" >&2; exit 1; fi
-	@grep "MISS SS clk_core output hold: .* at exp_data\[0\]," $(REPORTS)/port_timing_bad.txt
-	@echo "port-timing-bad: failed as expected"
+# The ECO's own work folder, with the released final database as its start
+ECO1_RESULTS := $(ECO1)/results
+ECO1_REPORTS := $(ECO1)/reports
+ORFS_ECO1 := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO1) NUM_CORES=$(NUM_CORES) MBD_DESIGN_JSON=$(ECO1_SRC)/design.json \
+	RESULTS_DIR=$(ECO1_RESULTS) LOG_DIR=$(ECO1)/logs REPORTS_DIR=$(ECO1_REPORTS) OBJECTS_DIR=$(ECO1)/objects
+ECO1_STAGE := MBD_WORK=$(ECO1) flow/stage.sh
+ECO1_ENV := ECO1_CHANGE=$(ECO1)/change/change.v ECO1_POINTS=$(ECO1)/change/points.tcl \
+	ECO1_SYNTH=$(ECO1)/synth/results/1_synth.v
 
-# Hand-off views of the final layout for chip integration, and their timing models held to the flat timing
-VIEWS := $(WORK)/views
-VIEWS_INPUTS = flow/views.tcl flow/views_setup.tcl flow/setup.tcl $(wildcard constraints/*.sdc) scripts/views \
-	scripts/clock_report scripts/clock_report.tcl flow/clock_targets.tcl
+.PHONY: eco1-synth eco1-change eco1-place eco1-route eco1-final eco1
 
-.PHONY: views views-bad model-check model-check-bad
+# The patched RTL through the frozen synthesis, for its register names and for sign-off's equivalence
+eco1-synth: eco1-src
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_SRC)/design.json WORK=$(ECO1)/synth
 
-views: final
-	@flow/stage.sh views $(VIEWS)/mbd.lef final "$(SETTINGS)" $(VIEWS_INPUTS) -- \
-		scripts/views --results $(RESULTS) --out $(VIEWS) --work $(REPORTS)/views
+# The change's own netlist, and the released net that it cuts open
+eco1-change: eco1-synth final
+	@$(ECO1_STAGE) change $(ECO1)/change/points.tcl "" "$(SETTINGS)" eco/change.sv eco/change_synth.tcl eco/locate.py \
+		$(RESULTS)/6_final.v -- \
+		sh -c 'mkdir -p $(ECO1)/change && \
+		ECO1_CHANGE_OUT=$(ECO1)/change/change.v yosys -q -c eco/change_synth.tcl -l $(ECO1)/change/synth.log > /dev/null && \
+		python3 eco/locate.py --netlist $(RESULTS)/6_final.v --out $(ECO1)/change/points.tcl'
 
-# Each bad abstract must fail the views' checks with the message its case names
-views-bad: views
-	@for case in tests/cases/views_*.py; do \
-		name=$$(basename $$case .py); \
-		expect=$$(sed -n 's/^# expect: //p' $$case); \
-		if scripts/views --check --results $(RESULTS) --out $(VIEWS) --work $(REPORTS)/views --patch $$case \
-			> $(REPORTS)/$$name.log 2>&1; then echo "$$case: a bad abstract passed" >&2; exit 1; fi; \
-		grep -q "$$expect" $(REPORTS)/$$name.log || \
-			{ echo "$$case: failed without $$expect, see $(REPORTS)/$$name.log" >&2; exit 1; }; \
-		echo "$$case: failed with $$expect"; \
-	done
+ECO1_PLACE_INPUTS = eco/eco1.tcl flow/setup.tcl flow/flow.sdc $(wildcard constraints/*.sdc) $(ECO1)/change/change.v \
+	$(ECO1)/change/points.tcl $(ECO1)/synth/results/1_synth.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 
-model-check: views
-	scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --report $(REPORTS)/model_check.txt
+eco1-place: eco1-change
+	@$(ECO1_STAGE) place $(ECO1_RESULTS)/5_1_eco1.odb change "$(SETTINGS)" $(ECO1_PLACE_INPUTS) -- \
+		sh -c 'mkdir -p $(ECO1_RESULTS) && cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/0_start.odb && \
+		cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/0_start.sdc && cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/0_start.spef && \
+		rm -f $(ECO1_RESULTS)/5_1_eco1.odb && \
+		$(ECO1_ENV) $(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1 && \
+		test -f $(ECO1_RESULTS)/5_1_eco1.odb'
 
-# The check must reject a model whose setup arc on one descriptor input is 50 ps late, and an early model
-# that holds the late clock-to-output arcs
-model-check-bad: views
-	@if scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --patch tests/cases/model_check_late_arc.py \
-		--report $(REPORTS)/model_check_bad.txt > $(REPORTS)/model_check_bad.log 2>&1; then \
-		echo "model-check-bad: a late setup arc passed" >&2; exit 1; fi
-	@grep "MISS SS setup dsc_len" $(REPORTS)/model_check_bad.txt
-	@if scripts/model_check --db $(FINAL_DB) --views $(VIEWS) --patch tests/cases/model_check_early_as_late.py \
-		--report $(REPORTS)/model_check_bad_early.txt > $(REPORTS)/model_check_bad_early.log 2>&1; then \
-		echo "model-check-bad: an early model with the late clock-to-output passed" >&2; exit 1; fi
-	@grep "MISS SS hold exp_valid" $(REPORTS)/model_check_bad_early.txt
-	@echo "model-check-bad: failed as expected"
+eco1-route: eco1-place
+	@$(ECO1_STAGE) route $(ECO1_RESULTS)/5_route.odb place "$(SETTINGS)" eco/eco1_route.tcl -- \
+		sh -c 'rm -f $(ECO1_RESULTS)/5_route.odb && \
+		$(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route && \
+		test -f $(ECO1_RESULTS)/5_route.odb && cp $(ECO1_RESULTS)/0_start.sdc $(ECO1_RESULTS)/5_route.sdc'
+
+# The frozen flow's final stage on the ECO's routed database
+eco1-final: eco1-route
+	@$(ECO1_STAGE) final $(ECO1_RESULTS)/6_final.gds route "$(SETTINGS)" $(FINAL_INPUTS) -- \
+		sh -c '$(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS_ECO1) do-gds'
+
+eco1: eco1-final
+
+
+# The frame count's wrap, which no bench run reaches, proved on the patched register file from any start
+# value; the bad case saturates the count
+.PHONY: frame-count-proof frame-count-proof-bad
+frame-count-proof: eco1-src
+	eco/proof/run $(ECO1_SRC) $(ECO1)/proof
+
+frame-count-proof-bad: eco1-src
+	@if eco/proof/run $(ECO1_SRC) $(ECO1)/proof_bad tests/cases/frame_count_saturates.sed > $(ECO1)/proof_bad.log 2>&1; then \
+		echo "frame-count-proof-bad: a saturating count passed" >&2; exit 1; fi
+	@grep "failed frame_end_counts" $(ECO1)/proof_bad.log
+	@echo "frame-count-proof-bad: failed as expected"
