@@ -89,8 +89,10 @@ corrected by comparing the two descriptors' hashes. The first stage of the
 candidate's minimum tree compares all six pairs of its four inputs side by
 side, because two compares in a row from a gated count flop did not fit in
 1 ns at placement. Each 32-bit comparator is over a hundred cells, so an
-entry costs about 1,000 cells, and 32 entries bring the block to 50,190
-cells.
+entry costs about 1,000 cells. With 32 entries the trial synthesis (run 001)
+gave 50,190 cells. After the topk tree change the synthesis of run 011 gave
+47,162 cells, and its final layout holds 50,195 with the tree, the repairs
+and the port buffers.
 
 Sizes and margins
 -----------------
@@ -218,7 +220,8 @@ on the extracted layout, and every leaf with port registers under 306 ps
 front of those registers alone. On run 010's routed layout this lifted 162
 registers on 18 leaves by 21 to 27 ps, to 316 to 330 ps, before repair. In
 run 011 it lifted 160 registers on 18 leaves, and the port registers came out
-at 307.7 to 341.4 ps at SS. With 192 new cells the ECO lays every signal net
+at 307.7 to 341.4 ps at SS. With 192 new cells the ECO stage is a second
+detailed route of the whole layout, not an incremental ECO: it lays every signal net
 again from its guides (the MBD design review, row D6).
 
 ``clk_fab`` is a small tree in the north-west corner. In shift mode both
@@ -258,8 +261,9 @@ all. At 52% this needs a core of 38,385 um2, so the core at 1.6:1 is
 with a 1.08 um margin on each side, is 250.614 x 156.600 um (39,246 um2).
 A later RTL change needs a reason from a report, a review or a failing test.
 The one so far rebuilt the topk tree's first level after run 008's setup
-miss. Its netlist holds 47,184 cells and, with the macros, 19,687.3 um2,
-51.3% of the frozen core.
+miss. Its netlist in run 009 held 47,184 cells and, with the macros,
+19,687.3 um2, 51.3% of the frozen core, and run 011's synthesis gave 47,162
+cells at the same 51.3%.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +311,77 @@ while cells keep the full 1.08 um halo. At the full halo, the rail on the
 halo's edge under each ring macro got no vias to M5 along the whole band and
 was fed sideways through M1 and M2, which put run 008's worst VSS drop
 (1.92%) on a clock buffer in that row.
+
+Release 1.1: continuous capture as an ECO
+-----------------------------------------
+
+Release 1.1 adds ``CONFIG.AUTO_ARM``, ``LAST_FRAME`` and ``ID.version`` 2
+(the MBD interface document, section on continuous capture). The released
+layout and its sources stay as they are. The RTL change is a patch to
+``mbd_regs`` in ``eco/``, applied with the reference model's and the
+testbench's patches to a copy of the sources under ``build/mbd_eco1/src``,
+and the layout change is made on release 1.0's final database.
+
+The netlist change
+~~~~~~~~~~~~~~~~~~
+
+The patch adds 33 registers (``cfg_auto_arm`` and the 32 bits of
+``last_frame``) and three pieces of logic: the load of ``last_frame`` at the
+edge at which the state goes from frozen to done, the re-arm, which ORs
+``AUTO_ARM`` and state done into the ``CTRL.ARM`` command, and the read
+data of ``LAST_FRAME``, ``CONFIG[15]`` and the new version. ``eco/change.sv``
+holds exactly this logic as a module whose inputs are the QN outputs of the
+released registers it reads (request address, direction and data bit 15, the
+request detector, the reset synchronizers, the state, ``ev_done`` and the
+dropped count) and two nets that it cuts open: the inverted ``CTRL.ARM``
+command and the D input of each of the 32 holding-register bits. It is
+synthesized on its own with the released netlist's libraries and exclusions
+into 209 cells, 33 of them flops.
+
+Synthesis left the command without a name, so ``eco/locate.py`` finds it by
+its function: it evaluates the released netlist on random register values,
+with request addresses drawn from the register map, and takes the one net
+whose values equal the inverted command. The holding register's D nets are
+found by the registers' names. Sign-off's equivalence check then compares the
+final netlist with the patched RTL's own synthesis, register by register,
+which proves the patch and the choice of net together.
+
+Cells, sites, chains and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco1.tcl`` reads the released final database, removes the fill, and
+creates the change's cells, with each flop made an SDFH scan flop named after
+the patched RTL's register. Each new cell is aimed at the mean place of the
+released drivers it reads and the released loads it drives, and cells that
+join only new cells at the mean of their neighbours. Every released cell is
+left where it is. A new cell takes the free site nearest its aim that has no
+kept M1 wire over it, and a kept M2 wire across the cell costs as much as
+2 um of distance, so that the router can reach its pins without moving kept
+wires.
+
+Each new flop goes with the nearest released ``clk_core`` scan flop on an
+ungated leaf of the tree: it takes that flop's leaf and scan enable and
+enters its chain just ahead of it. A leaf takes at most four new flops, and
+leaves whose latest sink is within 10 ps of the 350 ps insertion limit are
+passed over. The scan ports do not change.
+
+Routing
+~~~~~~~
+
+Release 1.0's own ECO stage is a second detailed route of the whole layout,
+not an incremental ECO: it finds the changed and crowded nets, then removes
+the wires of every signal net and routes them all again from the first
+global route's guides (3,011 s in run 011). It does so because routing only
+the changed nets around its 192 new cells (160 port-register lifts and hold
+buffers) ended at 2,197 router violations, 1,078 of them shorts on M2 and
+M3, where new cells sat under kept wires and the router could not move those
+wires. That stage is part of release 1.0 and is kept as it is.
+
+The release 1.1 ECO routes incrementally. Global routing runs in incremental
+mode over the edits. The nets that are routed again are every net of a new
+cell or with other pins than before, and the kept nets whose M1 or M2 wires
+cross a new cell. Every other net keeps its wires and loses its guides, so the
+detailed router leaves it in place. A net beside which the router finds no
+pin access gets its guides back and is routed again. ``eco/eco1_route.tcl``
+then places fill, and the frozen flow's final stage makes the final
+database, its parasitics and the GDS.

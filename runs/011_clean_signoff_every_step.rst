@@ -57,6 +57,15 @@ ECO attempts
    and the router lays the whole layout again: 18,712 violations after the
    first pass and 0 after the ninth.
 
+So the ECO stage of release 1.0 is a second detailed route of the whole
+layout, not an incremental ECO. It still computes the changed and crowded
+nets (1,508 in attempt 2), but that set only feeds a log line, since every
+signal net is then routed again. It was made so because routing only that
+set around the 192 new cells stopped at 2,197 violations (attempt 3), where
+new cells sat under kept M2 and M3 wires that the router could not move. The
+stage is part of release 1.0 and is kept as it is; release 1.1's ECO routes
+incrementally (the MBD design plan, section on release 1.1).
+
 Sign-off
 --------
 
