@@ -235,3 +235,122 @@ faults that we found while writing the specification and the RTL.
      - ``scripts/model_check`` with a bad case that holds the late arcs in
        the early model; run 011: every port group within 2.1 ps of flat timing.
 
+
+Release 1.1
+-----------
+
+The plan for continuous capture was read once before it was written up
+(P1 to P3). After the interface document and the plan had their release 1.1
+sections, a reader who had no part in the change worked cases through them
+cycle by cycle (C1 to C6). Cases that found no fault included a
+``CTRL.ARM``, ``CTRL.DISARM`` or ``CONFIG`` write landing in the done
+cycle, a read of ``LAST_FRAME`` in the cycle of its load, descriptors still
+in D0 to D5 at a re-arm (clearing starts at least 57 cycles after the last
+counter and table writes of the frame) and the frame count at its wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - high
+     - With ``AUTO_ARM`` set, the re-arm clears ``LOG_INFO`` in the cycle
+       after done, before any handler runs, and the frame header carries
+       the log count but not the dropped count. A log count of 512 cannot
+       tell a full log from an overflow, so every frame's losses were
+       unreadable.
+     - ``LAST_FRAME`` (0x020) is loaded at the edge into done with the
+       frame's dropped count and the number of frames ended since the core
+       reset, so one read pairs a frame with its losses.
+     - Bench ``test=workload``: five frames in continuous capture, each
+       checked against the model, ``LAST_FRAME`` read after each (508
+       dropped for each full-log frame); ``test=sketch``: a saturated
+       count of 65,535.
+   * - P2
+     - medium
+     - New bench runs for continuous capture would pass the bench's twelve
+       runs, and driving the frame count through its wrap takes 65,536
+       frames of at least 203 cycles, over 13 million cycles, far past
+       the bench's 40 s.
+     - The cases are folded into the workload and register runs, and the
+       wrap is proved formally on the patched register file from any start
+       value.
+     - Sign-off's design check (twelve runs, 3.1 s of bench time);
+       ``make frame-count-proof``: basecase and induction pass on four
+       assertions, and a count that saturates at 0xFFFF fails
+       (``frame-count-proof-bad``).
+   * - P3
+     - medium
+     - CI ran coverage and mutants on the frozen RTL only, so the patched
+       RTL, past freeze, had no coverage or mutant check on landing.
+     - CI also runs ``signoff run signoff/mbd_eco1.toml --only
+       lock,design,bench,coverage,mutants`` on the patched copy.
+     - CI's function check of the patched copy; coverage 99.7% of lines and
+       99.7% of branches, mutants 30 of 30 and 19 of 20 in control.
+   * - C1
+     - high
+     - At the shortest spacing (``POST`` 0, a trigger on a row 0 whose
+       sweep the next row breaks, a 65-beat frame) the next done cycle
+       comes 203 cycles after a done cycle, so a handler has about 200 ns
+       to read ``LAST_FRAME`` before it is overwritten. The interface gave
+       no spacing at all.
+     - The interface gives the minimum spacing, 138 + *N* cycles for an
+       *N*-beat frame, and says that a later read loses that frame's
+       dropped count while the frame number shows how many frames were
+       missed. ``LAST_FRAME`` stays a per-frame register, as the change
+       asks.
+     - Bench ``test=registers``: two frames at the shortest spacing.
+   * - C2
+     - medium
+     - A handler that reads ``LAST_FRAME`` and then clears
+       ``IRQ_STATUS.export_done`` loses the interrupt of a frame that ends
+       between the two accesses, and with it that frame's count.
+     - The interface fixes the order: clear first, then read. An event
+       wins over a clear, so a frame that ends after the clear raises
+       ``irq`` again.
+     - Bench ``test=registers``: a done cycle aimed between the clear and
+       the read, in both orders.
+   * - C3
+     - medium
+     - With ``AUTO_ARM`` set, a ``CTRL.DISARM`` that lands while frozen or
+       in the done cycle has no effect and the re-arm follows, so the
+       order disarm, then ``AUTO_ARM`` 0 can leave the block armed.
+     - The interface gives the stop sequence, ``AUTO_ARM`` 0 and then
+       ``CTRL.DISARM``, with its outcome in each state.
+     - Bench ``test=registers``: both orders, the first write landing in a
+       frozen cycle, in the done cycle and in the cycle after.
+   * - C4
+     - medium
+     - A core reset during an export ends the frame without ``exp_last``,
+       clears ``AUTO_ARM`` and stops capture with no event that software
+       sees, and with continuous capture an export runs most of the time.
+     - The interface and the integration notes require the stream's
+       receiver to be reset with ``rst_core_n``, and say that software
+       finds ``AUTO_ARM`` at 0 and the frame number restarted.
+     - Bench ``test=registers``: a core reset during an export with
+       ``AUTO_ARM`` set; ``CONFIG``, ``LAST_FRAME`` and ``STATUS`` read 0
+       and the frame count restarts at 1.
+   * - C5
+     - high
+     - The ECO as first planned had no repair: on the placed ECO, with the
+       released parasitics on kept nets, the path from ``ev_done`` to
+       ``last_frame[31]`` read -38.7 ps and 75 pins of new cells were over
+       the 320 ps slew limit, an x1 inverter driving about 200 um.
+     - Every released net that the change reads feeds it through a buffer
+       placed beside its driver. The new nets are repaired for slew, setup
+       (8 ps) and hold (5 ps) with every released net held, and the
+       repairs' buffers go to free sites by the same rule as the change.
+     - ``eco/eco1.tcl``'s timing report: no violation through a new cell;
+       ``signoff/mbd_eco1.toml`` slack, electrical and clocks.
+   * - C6
+     - low
+     - Release 1.0 never said how unlisted ``CONFIG`` bits are written, so
+       a driver that sets bit 15 starts continuous capture on release 1.1.
+     - The interface requires 0 in the bits that the map does not list.
+     - Bench ``test=registers``: read-back of ``CONFIG`` with every bit
+       written.
