@@ -231,6 +231,36 @@ topk-equiv-bad:
 	@grep "FAIL, not shown equivalent" $(WORK)/topk_equiv_bad.log
 	@echo "topk-equiv-bad: failed as expected"
 
+# Sign-off's one surviving mutant (105, the export's tag_last[1] loading in reset) against the design, after a
+# core reset of the minimum length; each bad case must fail with the assertion its case names
+.PHONY: mutant-proof mutant-proof-bad
+mutant-proof:
+	scripts/mutant_proof --work $(WORK)/mutant_proof
+
+mutant-proof-bad:
+	@for case in tests/cases/mutant_proof_*.sed; do \
+		name=$$(basename $$case .sed); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		if scripts/mutant_proof --patch $$case --work $(WORK)/$$name > $(WORK)/$$name.log 2>&1; then \
+			echo "$$case: a bad miter passed" >&2; exit 1; fi; \
+		grep -qF "$$expect" $(WORK)/$$name.log -r $(WORK)/$$name || \
+			{ echo "$$case: failed without $$expect, see $(WORK)/$$name.log" >&2; exit 1; }; \
+		echo "$$case: failed with $$expect"; \
+	done
+
+# The release 1.1 bench against hand-made bad variants of the patched register file, since no drawn mutant
+# falls on the change's lines; every variant must fail with its text, and a variant that changes only a
+# comment must be reported as missed
+.PHONY: bench-variants bench-variants-bad
+bench-variants:
+	scripts/bench_variants
+
+bench-variants-bad:
+	@if scripts/bench_variants tests/cases/bench_variants_comment_only.sed > $(ECO1)/bench_variants_bad.log 2>&1; then \
+		echo "bench-variants-bad: a comment-only variant passed as caught" >&2; exit 1; fi
+	@grep "MISSED" $(ECO1)/bench_variants_bad.log
+	@echo "bench-variants-bad: failed as expected"
+
 # A release run adds SIGNOFF_ARGS=--record, whose figures runs/signoff.csv then keeps
 SIGNOFF_ARGS ?=
 
@@ -243,8 +273,9 @@ signoff-run-eco1: eco1-final
 	signoff run signoff/mbd_eco1.toml -j 8 $(SIGNOFF_ARGS)
 
 # Release 1.0 and then release 1.1, each with its sign-off run and every project check, each run to its end
-SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad $(LAYOUT_CHECKS) \
-	signoff-run-eco1 frame-count-proof frame-count-proof-bad $(addsuffix -eco1,$(LAYOUT_CHECKS))
+SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad mutant-proof mutant-proof-bad $(LAYOUT_CHECKS) \
+	signoff-run-eco1 frame-count-proof frame-count-proof-bad bench-variants bench-variants-bad \
+	$(addsuffix -eco1,$(LAYOUT_CHECKS))
 
 signoff: final
 	@failed=""; \

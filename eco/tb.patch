@@ -184,7 +184,7 @@
      expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
      expect_read(REG_TRIG_INFO, 32'h0, 32'hFFFF_FFFF, "TRIG_INFO after a write");
  
-@@ -1207,6 +1312,13 @@
+@@ -1207,6 +1312,24 @@
      bus_access(1'b1, REG_CONFIG, 3'd2, 32'h0000_0302, data, error);
      expect_read(REG_CONFIG, 32'h0000_0302, 32'hFFFF_FFFF, "CONFIG after a write");
  
@@ -193,12 +193,23 @@
 +    expect_read(REG_CONFIG, AUTO_ARM | 32'h0000_0302, 32'hFFFF_FFFF, "CONFIG with AUTO_ARM");
 +    wait_core(40);
 +    expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS in idle with AUTO_ARM set");
++
++    // Unlisted CONFIG bits read as 0, written with and without AUTO_ARM
++    reg_write(REG_CONFIG, 32'hFFFF_FFFF);
++    expect_read(REG_CONFIG, 32'h0000_FF3F, 32'hFFFF_FFFF, "CONFIG after a write of all ones");
++    reg_write(REG_CONFIG, 32'hFFFF_00C0);
++    expect_read(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after a write of unlisted bits only");
++    reg_write(REG_CONFIG, 32'hA5A5_5AC3);
++    expect_read(REG_CONFIG, 32'h0000_5A03, 32'hFFFF_FFFF, "CONFIG after a write without AUTO_ARM");
++    reg_write(REG_CONFIG, 32'h5A5A_A53C);
++    expect_read(REG_CONFIG, 32'h0000_A53C, 32'hFFFF_FFFF, "CONFIG after a write with AUTO_ARM");
++    expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the CONFIG writes");
 +    reg_write(REG_CONFIG, 32'h0000_0302);
 +
      // ARM and DISARM in every state
      configure_crossings();
      reg_write(REG_IRQ_ENABLE, 32'hF);
-@@ -1351,6 +1463,7 @@
+@@ -1351,6 +1474,7 @@
      expect_read(REG_LOG_INFO, {16'd1, 6'd0, 10'd512}, 32'hFFFF_FFFF, "LOG_INFO with one dropped descriptor");
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 4000);
@@ -206,7 +217,7 @@
      reg_write(REG_IRQ_STATUS, 32'hF);
  
      // Disarm around the grant edge and the freeze edge
-@@ -1358,6 +1471,9 @@
+@@ -1358,6 +1482,9 @@
  
      // Configuration writes while rows flow
      registers_live_config();
@@ -216,7 +227,7 @@
    endtask
  
    task automatic registers_disarm_race();
-@@ -1444,6 +1560,350 @@
+@@ -1444,6 +1571,668 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -242,22 +253,26 @@
 +  // stage 4 in the last clearing cycle or in the first armed cycle. The
 +  // first armed cycle is used after a request that met the done cycle, where
 +  // a late re-arm would show, and the last clearing cycle after other arms.
-+  task automatic send_window(int decim, int post, longint first_cycle, output longint trigger_sweep);
++  // STATUS is read before the trigger sweep, so that an arm in the wrong
++  // cycle is reported before its frame floods the comparison. With no arm
++  // cycle given, the rows start once the window is armed.
++  task automatic send_window(int decim, int post, longint arm_cycle, bit armed_first, output longint trigger_sweep);
 +    longint number;
-+    if (first_cycle < 0) begin
++    string place;
++    if (arm_cycle < 0) begin
 +      while (model.state != 3'(S_ARMED)) begin
 +        @(negedge clk_core);
 +      end
 +      @(negedge clk_core);
++      send_sweep(-1, 16'd0, number);
 +    end else begin
-+      while (core_cycle < first_cycle) begin
-+        @(negedge clk_core);
-+      end
-+      if (core_cycle != first_cycle) begin
-+        fail($sformatf("window rows due in cycle %0d start in cycle %0d", first_cycle, core_cycle));
-+      end
++      wait_cycle(arm_cycle + 124 + longint'(armed_first), "window rows");
++      send_sweep(-1, 16'd0, number);
++      wait_core(4);
++      place = armed_first ? "first armed" : "last clearing";
++      expect_read(REG_STATUS, {16'd0, 8'(armed_first), 4'd0, armed_first, 3'(S_ARMED)}, 32'hFFFF_FFFF,
++                  {"STATUS after a first sweep timed to the ", place, " cycle"});
 +    end
-+    send_sweep(-1, 16'd0, number);
 +    send_sweep(2, 16'h0010, trigger_sweep);
 +    repeat (post * (decim + 1) + 1) send_sweep(-1, 16'd0, number);
 +  endtask
@@ -265,10 +280,12 @@
 +  // Only the first armed cycle lets the first sweep into the window
 +  task automatic check_boundary_window(bit armed_first, longint trigger_sweep, string what);
 +    header_t h;
++    string place;
 +    check_frame_shape(h);
++    place = armed_first ? "first armed" : "last clearing";
 +    if (h.valid != 1 + armed_first || h.queue != 16 * 2 + 4 || h.decim != 0 || h.post != 0) begin
 +      fail($sformatf("%s: first row 0 at stage 4 in the %s cycle, header valid %0d queue %0d decim %0d post %0d", what,
-+                     armed_first ? "first armed" : "last clearing", h.valid, h.queue, h.decim, h.post));
++                     place, h.valid, h.queue, h.decim, h.post));
 +      return;
 +    end
 +    check_sample(h.valid - 1, trigger_sweep, 8'hFF, what);
@@ -397,7 +414,6 @@
 +    longint done_cycle;
 +    longint arm_cycle;
 +    longint landed_cycle;
-+    longint first_cycle;
 +    longint trigger_sweep;
 +    bit armed_first;
 +    bit boundary;
@@ -432,10 +448,9 @@
 +      endcase
 +
 +      // Rows timed against the end of clearing, then the request against the end of the export
-+      first_cycle = (arm_cycle < 0) ? -1 : arm_cycle + 124 + longint'(armed_first);
 +      boundary = arm_cycle >= 0;
 +      frames_before = frames_done;
-+      send_window(0, 0, first_cycle, trigger_sweep);
++      send_window(0, 0, arm_cycle, armed_first, trigger_sweep);
 +      if (meet == MEET_LAST_FRAME || meet == MEET_STATUS) begin
 +        aimed_access(1'b0, meet == MEET_STATUS ? REG_STATUS : REG_LAST_FRAME, request, targets[attempt], landing,
 +                     done_cycle, data);
@@ -467,7 +482,7 @@
 +          expect_read(REG_STATUS, 32'(S_CLEARING), 32'hFFFF_FFFF, {what, ": STATUS"});
 +          if (meet == MEET_DISARM) begin
 +            frames_before = frames_done;
-+            send_window(0, 0, arm_cycle + 124 + longint'(armed_first), trigger_sweep);
++            send_window(0, 0, arm_cycle, armed_first, trigger_sweep);
 +            wait_frames(frames_before + 1, 2000);
 +            check_boundary_window(armed_first, trigger_sweep, {what, ": window it re-armed"});
 +            reg_write(REG_CTRL, 32'h2);
@@ -484,7 +499,7 @@
 +          if (landing == LAND_DONE) begin
 +            expect_read(REG_STATUS, 32'(S_CLEARING), 32'hFFFF_FFFF, {what, ": STATUS"});
 +            frames_before = frames_done;
-+            send_window(0, 0, arm_cycle + 124 + longint'(armed_first), trigger_sweep);
++            send_window(0, 0, arm_cycle, armed_first, trigger_sweep);
 +            wait_frames(frames_before + 1, 2000);
 +            check_boundary_window(armed_first, trigger_sweep, {what, ": window it re-armed"});
 +          end
@@ -503,12 +518,12 @@
 +        MEET_CONFIG: begin
 +          frames_before = frames_done;
 +          if (landing == LAND_DONE) begin
-+            send_window(0, 0, arm_cycle + 124 + longint'(armed_first), trigger_sweep);
++            send_window(0, 0, arm_cycle, armed_first, trigger_sweep);
 +            wait_frames(frames_before + 1, 2000);
 +            check_boundary_window(armed_first, trigger_sweep, {what, ": next window"});
 +            frames_before = frames_done;
 +          end
-+          send_window(1, 2, -1, trigger_sweep);
++          send_window(1, 2, -1, 1'b0, trigger_sweep);
 +          wait_frames(frames_before + 1, 2000);
 +          expect_header(1, 2, {what, ": window with the new CONFIG"});
 +          reg_write(REG_CTRL, 32'h2);
@@ -535,7 +550,7 @@
 +    $display("registers: %0d of %0d requests landed in the cycle they were aimed at", hits, $size(meets));
 +
 +    // Core reset with AUTO_ARM set, while a frame is exported
-+    send_window(0, 0, arm_cycle + 124 + longint'(armed_first), trigger_sweep);
++    send_window(0, 0, arm_cycle, armed_first, trigger_sweep);
 +    while (!(model.state == 3'(S_FROZEN) && model.beats_taken > 8)) begin
 +      @(negedge clk_core);
 +    end
@@ -554,20 +569,334 @@
 +    reg_write(REG_CONFIG, AUTO_ARM | config_value(0, 0));
 +    reg_write(REG_CTRL, 32'h1);
 +    for (int k = 1; k <= 2; k++) begin
-+      send_window(0, 0, -1, trigger_sweep);
++      send_window(0, 0, -1, 1'b0, trigger_sweep);
 +      wait_frames(frames_base + k, 2000);
++      expect_header(0, 0, $sformatf("frame %0d from a core reset", k));
 +      expect_read(REG_LAST_FRAME, {16'(k), 16'd0}, 32'hFFFF_FFFF, $sformatf("LAST_FRAME after frame %0d from a core reset",
 +                                                                            k));
 +    end
 +    reg_write(REG_CONFIG, 32'h0);
 +    dsc_on = 1'b0;
++    reg_write(REG_CTRL, 32'h2);
++
++    // Shortest spacing, the handler's two orders and the stop procedure
++    registers_min_spacing(frames_base);
++    registers_handler_order(frames_base);
++    registers_stop(frames_base);
++  endtask
++
++  task automatic wait_cycle(longint cycle, string what);
++    while (core_cycle < cycle) begin
++      @(negedge clk_core);
++    end
++    if (core_cycle != cycle) begin
++      fail($sformatf("%s due in cycle %0d, reached in cycle %0d", what, cycle, core_cycle));
++    end
++  endtask
++
++  function automatic string signed_text(longint value);
++    return (value < 0) ? $sformatf("-%0d", -value) : $sformatf("+%0d", value);
++  endfunction
++
++  task automatic wait_done(output longint cycle);
++    longint start;
++    start = core_cycle;
++    while (model.state != 3'(S_DONE)) begin
++      @(negedge clk_core);
++      if (core_cycle - start > 5000) begin
++        fail_stop("no done cycle");
++      end
++    end
++    cycle = core_cycle;
++  endtask
++
++  // Frames at the shortest spacing. With the re-arm in done cycle D, D+129 is
++  // the first armed cycle, so a crossing row 0 on the pins in D+125 and a
++  // row 3 in D+126 that breaks its sweep freeze the window at the end of
++  // D+130, and the frame holds the trigger sample alone (65 beats). The
++  // number is read after the first frame and then only after the third.
++  task automatic registers_min_spacing(int frames_base);
++    longint done_cycles [4];
++    longint handshakes [4];
++    longint trigger_sweep;
++    logic [31:0] data;
++    header_t h;
++    string what;
++
++    reg_write(REG_CONFIG, AUTO_ARM | config_value(0, 0));
++    reg_write(REG_CTRL, 32'h1);
++    send_window(0, 0, -1, 1'b0, trigger_sweep);
++    wait_done(done_cycles[0]);
++    handshakes[0] = frame_last_cycle;
++    expect_read(REG_LAST_FRAME, {16'(frames_done - frames_base), 16'd0}, 32'hFFFF_FFFF,
++                "LAST_FRAME before the frames at the shortest spacing");
++
++    for (int f = 1; f <= 3; f++) begin
++      what = $sformatf("frame %0d at the shortest spacing", f);
++      wait_cycle(done_cycles[f - 1] + 125, {what, ": trigger row"});
++      drive_row(0, raise_lanes(make_row(1'b0), 16'h0010));
++      trigger_sweep = sweep_number;
++      drive_row(3, make_row(1'b0));
++
++      // A plain row 0 lets the lane fall before the next trigger
++      wait_core(20);
++      drive_row(0, make_row(1'b0));
++      wait_done(done_cycles[f]);
++      handshakes[f] = frame_last_cycle;
++
++      check_frame_shape(h);
++      if (h.valid != 1 || h.row != 0 || h.queue != 4 || h.mask != 8'h01 || h.log_count != 0) begin
++        fail($sformatf("%s: header valid %0d row %0d queue %0d mask %h log %0d", what, h.valid, h.row, h.queue, h.mask,
++                       h.log_count));
++      end else begin
++        check_sample(0, trigger_sweep, 8'h01, what);
++      end
++      if (last_frame.size() != 65 || handshakes[f] - handshakes[f - 1] != 138 + last_frame.size()
++          || done_cycles[f] - done_cycles[f - 1] != 138 + last_frame.size()) begin
++        fail($sformatf("%s: %0d beats, last handshakes %0d and done cycles %0d cycles apart", what, last_frame.size(),
++                       handshakes[f] - handshakes[f - 1], done_cycles[f] - done_cycles[f - 1]));
++      end
++      $display("registers: %s, %0d beats, done %0d cycles after the previous done cycle", what, last_frame.size(),
++               done_cycles[f] - done_cycles[f - 1]);
++      if (f == 1) begin
++        reg_read(REG_LAST_FRAME, data);
++        if (data != {16'(frames_done - frames_base), 16'd0} || core_cycle >= done_cycles[f] + 125) begin
++          fail($sformatf("%s: LAST_FRAME read %h, %0d cycles after the done cycle", what, data,
++                         core_cycle - done_cycles[f]));
++        end
++      end
++    end
++
++    // Two frames ended since the last read, and the number shows both
++    expect_read(REG_LAST_FRAME, {16'(frames_done - frames_base), 16'd0}, 32'hFFFF_FFFF,
++                "LAST_FRAME two frames after the last read");
++    if (data[31:16] + 16'd2 != 16'(frames_done - frames_base)) begin
++      fail($sformatf("frame number %0d read, %0d frames since the core reset", data[31:16], frames_done - frames_base));
++    end
++  endtask
++
++  // The export done handler, both orders of its two accesses, with the next
++  // done cycle swept across them. The last beat is held and released so that
++  // the done cycle falls offset cycles after the cycle in which the first
++  // access is due to land.
++  task automatic handler_access(bit clear_first, int offset, output longint clear_cycle, output longint read_cycle,
++                                output longint done_cycle, output logic [31:0] frame_read);
++    logic [31:0] data;
++    logic error;
++    longint start;
++    longint release_cycle;
++    int landed;
++    hold_last_beat();
++    landed = 0;
++    done_cycle = -1;
++    fork
++      begin
++        @(negedge clk_fab);
++        bus_time = $realtime;
++        if (clear_first) begin
++          bus_access(1'b1, REG_IRQ_STATUS, 3'd2, 32'h4, data, error);
++          bus_access(1'b0, REG_LAST_FRAME, 3'd2, 32'h0, frame_read, error);
++        end else begin
++          bus_access(1'b0, REG_LAST_FRAME, 3'd2, 32'h0, frame_read, error);
++          bus_access(1'b1, REG_IRQ_STATUS, 3'd2, 32'h4, data, error);
++        end
++      end
++      begin
++        @(negedge clk_fab);
++        @(posedge clk_fab);
++        @(negedge clk_core);
++        start = core_cycle;
++        release_cycle = core_cycle + 2 + offset;
++        while ((landed < 2 || done_cycle < 0) && core_cycle < start + 200) begin
++          if (core_cycle == release_cycle) begin
++            exp_ready = 1'b1;
++          end
++          if (model.request_r2 != model.request_d) begin
++            if ((landed == 0) == clear_first) begin
++              clear_cycle = core_cycle;
++            end else begin
++              read_cycle = core_cycle;
++            end
++            landed++;
++          end
++          if (model.state == 3'(S_DONE) && done_cycle < 0) begin
++            done_cycle = core_cycle;
++          end
++          @(negedge clk_core);
++        end
++        exp_ready = 1'b1;
++      end
++    join
++    ready_mode = READY_HIGH;
++  endtask
++
++  task automatic registers_handler_order(int frames_base);
++    longint clear_cycle;
++    longint read_cycle;
++    longint done_cycle;
++    longint trigger_sweep;
++    logic [31:0] data;
++    logic [15:0] number;
++    bit set_again;
++    bit new_number;
++    int between [2];
++    int lost;
++    string what;
++    string outcome;
++
++    reg_write(REG_IRQ_ENABLE, 32'h4);
++    between = '{0, 0};
++    lost = 0;
++    for (int order = 0; order < 2; order++) begin
++      for (int offset = -1; offset <= 24; offset++) begin
++        send_window(0, 0, -1, 1'b0, trigger_sweep);
++        handler_access(order == 0, offset, clear_cycle, read_cycle, done_cycle, data);
++        wait_core(30);
++        number = 16'(frames_done - frames_base);
++        what = $sformatf("%s, done cycle at clear %s and read %s", order == 0 ? "clear, then read" : "read, then clear",
++                         signed_text(done_cycle - clear_cycle), signed_text(done_cycle - read_cycle));
++
++        // An event wins over a clear at the same edge, and the read sees the load from the done cycle on
++        set_again = done_cycle - 1 >= clear_cycle;
++        new_number = read_cycle >= done_cycle;
++        if (data != {new_number ? number : number - 16'd1, 16'd0}) begin
++          fail($sformatf("%s: LAST_FRAME read %h, frame %0d has ended", what, data, number));
++        end
++        if (model.irq_status[2] != set_again || dut_irq != set_again) begin
++          fail($sformatf("%s: export done %0d and irq %0d, expected %0d", what, model.irq_status[2], dut_irq, set_again));
++        end
++        expect_read(REG_IRQ_STATUS, {29'd0, set_again, 2'd0}, 32'h4, {what, ": IRQ_STATUS"});
++        if (order == 0 && !set_again && !new_number) begin
++          fail($sformatf("%s: the frame was lost", what));
++        end
++        if (order == 0 && clear_cycle < done_cycle && done_cycle <= read_cycle) begin
++          between[0]++;
++        end
++        if (order == 1 && read_cycle < done_cycle && done_cycle <= clear_cycle) begin
++          between[1]++;
++          if (!set_again && !new_number) begin
++            lost++;
++            expect_read(REG_LAST_FRAME, {number, 16'd0}, 32'hFFFF_FFFF, {what, ": LAST_FRAME after the lost interrupt"});
++          end
++        end
++        outcome = set_again ? "irq set again" : "irq low";
++        $display("registers: handler %s: %s, LAST_FRAME read the %s number", what, outcome, new_number ? "new" : "old");
++      end
++    end
++    $display("registers: handler, %0d done cycles between the clear and the read, %0d between the read and the clear, %0d interrupts lost",
++             between[0], between[1], lost);
++    if (between[0] == 0 || between[1] == 0 || lost == 0) begin
++      fail("the done cycle never fell between the handler's two accesses");
++    end
++    reg_write(REG_IRQ_ENABLE, 32'h0);
++  endtask
++
++  // Stopping continuous capture with two writes in either order, the first
++  // landing in a frozen cycle (with the second there too, or after the done
++  // cycle), in the done cycle or in the cycle after it. A write counts as
++  // landing before, in or after the done cycle; the block is re-armed when
++  // AUTO_ARM is still 1 in the done cycle, and the disarm only acts after it.
++  task automatic registers_stop(int frames_base);
++    string aims [4] = '{"a frozen cycle, the second write frozen too", "a frozen cycle", "the done cycle",
++                        "the cycle after the done cycle"};
++    int targets [4] = '{LAND_FROZEN, LAND_FROZEN, LAND_DONE, LAND_AFTER_DONE};
++    logic [11:0] first_addr;
++    logic [31:0] first_data;
++    logic [11:0] second_addr;
++    logic [31:0] second_data;
++    logic [31:0] data;
++    longint first_cycle;
++    longint second_cycle;
++    longint done_cycle;
++    longint trigger_sweep;
++    longint number;
++    int landing;
++    int first_place;
++    int second_place;
++    int config_place;
++    int disarm_place;
++    int expected_state;
++    bit frame_follows;
++    int frames_before;
++    int hits;
++    string what;
++    string outcome;
++
++    hits = 0;
++    for (int order = 0; order < 2; order++) begin
++      first_addr = (order == 0) ? REG_CONFIG : REG_CTRL;
++      first_data = (order == 0) ? config_value(0, 0) : 32'h2;
++      second_addr = (order == 0) ? REG_CTRL : REG_CONFIG;
++      second_data = (order == 0) ? 32'h2 : config_value(0, 0);
++      foreach (aims[aim]) begin
++        what = {(order == 0) ? "AUTO_ARM 0" : "DISARM", " first, in ", aims[aim]};
++        reg_write(REG_CTRL, 32'h1);
++        reg_write(REG_CONFIG, AUTO_ARM | config_value(0, 0));
++        send_window(0, 0, -1, 1'b0, trigger_sweep);
++
++        // Places: 0 before the done cycle, 1 in it, 2 after it
++        if (aim == 0) begin
++          hold_last_beat();
++          landed_write(first_addr, first_data, first_cycle);
++          landed_write(second_addr, second_data, second_cycle);
++          ready_mode = READY_HIGH;
++          wait_done(done_cycle);
++          landing = (first_cycle < done_cycle && second_cycle < done_cycle) ? LAND_FROZEN : LAND_OTHER;
++        end else begin
++          aimed_access(1'b1, first_addr, first_data, targets[aim], landing, done_cycle, data);
++          landed_write(second_addr, second_data, second_cycle);
++        end
++        if (landing == targets[aim]) begin
++          hits++;
++        end else if (!(aim == 1 && landing == LAND_LAST_FROZEN)) begin
++          fail($sformatf("%s: the first write landed in %s", what, landing_name(landing)));
++        end
++        first_place = (landing == LAND_DONE) ? 1 : (landing == LAND_AFTER_DONE) ? 2 : 0;
++        second_place = (second_cycle < done_cycle) ? 0 : (second_cycle == done_cycle) ? 1 : 2;
++        config_place = (order == 0) ? first_place : second_place;
++        disarm_place = (order == 0) ? second_place : first_place;
++        if (config_place == 0) begin
++          expected_state = S_DONE;
++          frame_follows = 1'b0;
++          outcome = "done";
++        end else if (disarm_place == 2) begin
++          expected_state = S_IDLE;
++          frame_follows = 1'b0;
++          outcome = "idle";
++        end else begin
++          expected_state = S_ARMED;
++          frame_follows = 1'b1;
++          outcome = "armed, one more frame";
++        end
++
++        // State once clearing would be over, then a crossing
++        wait_cycle(done_cycle + 140, {what, ": STATUS read"});
++        expect_read(REG_STATUS, 32'(expected_state), 32'h0000_0007, {what, ": STATUS after both writes"});
++        frames_before = frames_done;
++        @(negedge clk_core);
++        send_sweep(-1, 16'd0, number);
++        send_sweep(2, 16'h0010, number);
++        send_sweep(-1, 16'd0, number);
++        wait_core(400);
++        if (frames_done - frames_before != int'(frame_follows)) begin
++          fail($sformatf("%s: %0d frames after both writes, expected %0d", what, frames_done - frames_before,
++                         frame_follows));
++        end
++        expect_read(REG_STATUS, 32'(frame_follows ? S_DONE : expected_state), 32'h0000_0007, {what, ": STATUS at the end"});
++        expect_read(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, {what, ": CONFIG"});
++        expect_read(REG_LAST_FRAME, {16'(frames_done - frames_base), 16'd0}, 32'hFFFF_FFFF, {what, ": LAST_FRAME"});
++        $display("registers: stop with %s, second write at done %s: %s", what, signed_text(second_cycle - done_cycle),
++                 outcome);
++      end
++    end
++    $display("registers: stop, %0d of 8 first writes landed where they were aimed", hits);
 +  endtask
 +
 +  // ------------------------------------------------------------------
    // Sketch and table
    // ------------------------------------------------------------------
  
-@@ -1720,6 +2180,7 @@
+@@ -1720,6 +2509,7 @@
      end
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 8000);
