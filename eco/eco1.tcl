@@ -161,8 +161,11 @@ foreach {match master name body} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\
 }
 utl::info FLW 1211 "ECO1: [llength $new_cells] cells created, [llength $new_flops] of them flops"
 
-# Kept wires on M1 and M2, by row. A new cell may not sit under a kept M1 shape, and it prefers rows whose
-# M2 tracks over it are free, so that its pins can be reached without moving kept wires.
+# Kept wires on M1 and M2, by row. A new cell may not sit under a kept M1 shape, nor under the M2 wire of a
+# clock net or of a net of more than six pins, and it prefers places where no other M2 wire crosses it, so
+# that its pins can be reached without moving kept wires. Wires of the first kind are held in m1_shapes. A
+# large net routed again around a new cell can find one of its own pins closed in by kept wires (DRT-1231 on
+# a topk scan enable, 44 pins, in the first trial), so only small nets are moved aside.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::eco1::site_width $site_width
@@ -186,6 +189,7 @@ proc ::eco1::add_shape {variable box net} {
 foreach net [$block getNets] {
     if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
     set name [$net getName]
+    set hard [expr {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 6}]
     $decoder begin $wire
     set last {}
     set layer ""
@@ -200,7 +204,7 @@ foreach net [$block getNets] {
                 if {[llength $last] && $layer in {M1 M2}} {
                     lassign $last x0 y0
                     lassign $point x1 y1
-                    ::eco1::add_shape ::${layer}_shapes [list [expr {min($x0, $x1) - 9}] [expr {min($y0, $y1) - 9}] \
+                    ::eco1::add_shape ::[expr {$layer eq "M2" && !$hard ? "M2" : "M1"}]_shapes [list [expr {min($x0, $x1) - 9}] [expr {min($y0, $y1) - 9}] \
                         [expr {max($x0, $x1) + 9}] [expr {max($y0, $y1) + 9}]] $name
                 }
                 set last $point

@@ -12,8 +12,8 @@ proc ::eco1::fail {message} {
     utl::error FLW 1201 "ECO1: $message"
 }
 
-# Kept nets lose their guides, so that the router leaves their wires in place. A net that the router can
-# not reach a pin beside (DRT-1231) gets its guides back and is routed again.
+# Kept nets lose their guides, so that the router leaves their wires in place. A pin that the router can not
+# reach (DRT-1231) has the nets around it routed again, with their guides back.
 set cleared {}
 set signal_nets 0
 set routed 0
@@ -68,10 +68,20 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
             set inst [$block findInst [string map {\\ {}} $inst_name]]
         }
         if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
-        set net [[$inst findITerm $pin_name] getNet]
-        if {$net eq "NULL"} continue
-        ::eco1::reroute $net
-        incr stuck
+        # The pin's own net alone came back to the same pin in the first trial, so every signal net of the
+        # cells within 1 um of it is routed again as well
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - 1000 || [$near xMin] > [$box xMax] + 1000 ||
+                [$near yMax] < [$box yMin] - 1000 || [$near yMin] > [$box yMax] + 1000} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                ::eco1::reroute $net
+                incr stuck
+            }
+        }
     }
     if {$stuck == 0 || $attempt == 4} {
         ::eco1::fail "detailed routing failed: $message"
