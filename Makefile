@@ -261,6 +261,19 @@ bench-variants-bad:
 	@grep "MISSED" $(ECO1)/bench_variants_bad.log
 	@echo "bench-variants-bad: failed as expected"
 
+# Release 1.1's views against release 1.0's: the abstract must not change, and the arcs' changes are reported;
+# the bad case moves one pin of the abstract
+.PHONY: compare-views-eco1 compare-views-eco1-bad
+compare-views-eco1: views views-eco1
+	scripts/compare_views build/mbd/views $(ECO1)/views $(ECO1)/reports/compare_views.txt
+
+compare-views-eco1-bad: views views-eco1
+	@if scripts/compare_views build/mbd/views $(ECO1)/views $(ECO1)/reports/compare_views_bad.txt \
+		--patch tests/cases/compare_views_moved_pin.py > $(ECO1)/reports/compare_views_bad.log 2>&1; then \
+		echo "compare-views-eco1-bad: a moved pin passed" >&2; exit 1; fi
+	@grep "FAIL pin irq differs" $(ECO1)/reports/compare_views_bad.log
+	@echo "compare-views-eco1-bad: failed as expected"
+
 # A release run adds SIGNOFF_ARGS=--record, whose figures runs/signoff.csv then keeps
 SIGNOFF_ARGS ?=
 
@@ -275,7 +288,7 @@ signoff-run-eco1: eco1-final
 # Release 1.0 and then release 1.1, each with its sign-off run and every project check, each run to its end
 SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad mutant-proof mutant-proof-bad $(LAYOUT_CHECKS) \
 	signoff-run-eco1 frame-count-proof frame-count-proof-bad bench-variants bench-variants-bad \
-	$(addsuffix -eco1,$(LAYOUT_CHECKS))
+	$(addsuffix -eco1,$(LAYOUT_CHECKS)) compare-views-eco1 compare-views-eco1-bad
 
 signoff: final
 	@failed=""; \

@@ -106,14 +106,22 @@ in run 010). That second route put a flop that is no port register at
 286.4 ps, so skew at SS rose from 71.7 to 75.6 ps of the 80 ps limit. Hold
 at FF is +3.1 ps (run 008: +2.9 ps). The synthesized count (47,162) is 5.7%
 under the estimate of 50,000, and `TOP_ENTRIES` was not moved after the topk
-change. The one surviving mutant (the export's second last-beat tag,
-`tag_last[1]`, still written during reset) can differ from the design only
-after a core reset of a single cycle: after two reset cycles the tag it
-copies is already 0, and the next tag stays in reset while it differs. The
-interface's minimum reset of 8 `clk_fab` cycles excludes a single-cycle core
-reset. This is an argument from the RTL, not a proof: a bounded check of 18
-cycles from zero found no output difference, and induction did not
-converge.
+change.
+
+The one surviving mutant (number 105) forces the write enable of the
+export's second last-beat tag, `tag_last[1]`, to 1, so the tag keeps loading
+`tag_last[0]` while the core reset is asserted. `make mutant-proof`
+(`scripts/mutant_proof`) proves with SymbiYosys that it never reaches a port:
+a miter runs the design's `mbd_export` and the mutant from unrelated states
+on the same inputs, holds the first core reset for 19 `clk_core` cycles (the
+interface's minimum of 20 ns less one edge of sampling uncertainty, counted
+through the synchronizer), and requires every output to be equal from then
+on. With invariants that relate the two copies, k-induction passes in one
+step and the base case in 30 cycles, both with every later reset held for 19
+cycles and with later resets of a single cycle. A first reset of a single
+cycle does show a difference, but in the read-address outputs, which have no
+reset, and the design against itself shows the same. `make mutant-proof-bad`
+must see two bad miters fail.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), the integration notes
