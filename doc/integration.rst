@@ -422,3 +422,28 @@ What rests on estimates
   same extraction.
 * The neighbours' FF latency (238.7 ps on run 011) is scaled from our own
   tree, not given by the neighbours.
+
+Release 1.1
+-----------
+
+Release 1.1 adds continuous capture (the MBD interface document, section on
+continuous capture). For the chip nothing changes at the pins, in the
+frame or in any latency: the same 508 signal pins on the same tracks, the
+same clocks, resets and scan ports, and the same port budgets. It is made as
+an ECO on release 1.0's layout, with no released cell moved and the outline,
+pins and pin order kept, which ``signoff/mbd_eco1.toml`` holds to the
+released database.
+
+Two points concern the chip's software and the telemetry DMA. A core reset
+ends a running export without ``exp_last``, as in release 1.0, but with
+continuous capture an export runs most of the time, so the DMA's stream
+input must be reset with ``rst_core_n``. And an interrupt handler must clear
+``IRQ_STATUS.export_done`` before it reads ``LAST_FRAME``, since the next
+frame can end about 200 ns after a frame at the shortest spacing.
+
+The views of release 1.1 are built by ``make views-eco1`` into
+``build/mbd_eco1/views/`` and checked like release 1.0's, and ``make
+compare-views-eco1`` requires the abstract to equal release 1.0's and
+reports how far each timing arc moved. They have not been built yet: the
+ECO's incremental routing has not converged (run 012), so there is no
+routed release 1.1 layout. Until there is, the chip integrates release 1.0.

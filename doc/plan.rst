@@ -351,19 +351,38 @@ Cells, sites, chains and clock
 
 ``eco/eco1.tcl`` reads the released final database, removes the fill, and
 creates the change's cells, with each flop made an SDFH scan flop named after
-the patched RTL's register. Each new cell is aimed at the mean place of the
-released drivers it reads and the released loads it drives, and cells that
-join only new cells at the mean of their neighbours. Every released cell is
-left where it is. A new cell takes the free site nearest its aim that has no
-kept M1 wire over it, and a kept M2 wire across the cell costs as much as
-2 um of distance, so that the router can reach its pins without moving kept
-wires.
+the patched RTL's register. Each released net that the change reads feeds it
+through a buffer of its own (a tap, 40 in all), placed beside the net's
+driver, and the ports are tapped ahead of their input buffers. The released
+drivers, many of them x1 flops, then see one short load, and the change's
+long wires have drivers that the repair can size. Without the taps the first
+placement read -38.7 ps of setup and 75 pins over the slew limit (the MBD
+design review, row C5).
 
-Each new flop goes with the nearest released ``clk_core`` scan flop on an
-ungated leaf of the tree: it takes that flop's leaf and scan enable and
-enters its chain just ahead of it. A leaf takes at most four new flops, and
-leaves whose latest sink is within 10 ps of the 350 ps insertion limit are
-passed over. The scan ports do not change.
+Each new cell is aimed at the mean place of the cells that drive what it
+reads and take what it drives, and a tap at its driver alone. Every released
+cell is left where it is. A new cell takes the free site nearest its aim
+that has no kept M1 wire over it and no kept M2 wire of a clock net or of a
+net of more than six pins, and a kept M2 wire of a smaller net across the
+cell costs as much as 2 um of distance. Those smaller nets are then routed
+again. Large nets are kept off, since a 44-pin scan-enable net routed again
+around a new cell found one of its own pins closed in by kept wires
+(DRT-1231).
+
+The new paths are repaired on placement parasitics for slew, setup (8 ps)
+and hold (5 ps), the ECO margins of the plan, with every released net held.
+A released cell that a repair sizes is set back to its own master, so it
+stays in its place, and the repairs' buffers go to free sites by the same
+rule, after which slew is repaired again.
+
+Each new flop hangs on the nearest ungated ``clk_core`` leaf that has room:
+under 32 sinks with the new ones, and a latest sink at least 20 ps inside
+the 350 ps insertion limit. Only those leaves are routed again. The new
+flops form one run, nearest neighbour first, entered into the chain just
+ahead of the released scan flop nearest to them, so only the net into that
+flop's scan input changes and that chain grows by 33. Their scan enable is a
+net of its own, tapped from the ``scan_en`` port before its buffer. The scan
+ports do not change.
 
 Routing
 ~~~~~~~
@@ -379,9 +398,12 @@ wires. That stage is part of release 1.0 and is kept as it is.
 
 The release 1.1 ECO routes incrementally. Global routing runs in incremental
 mode over the edits. The nets that are routed again are every net of a new
-cell or with other pins than before, and the kept nets whose M1 or M2 wires
-cross a new cell. Every other net keeps its wires and loses its guides, so the
-detailed router leaves it in place. A net beside which the router finds no
-pin access gets its guides back and is routed again. ``eco/eco1_route.tcl``
-then places fill, and the frozen flow's final stage makes the final
-database, its parasitics and the GDS.
+cell or with other pins than before, and the kept nets whose M2 wires cross
+a new cell. Every other net keeps its wires and loses its guides, so the
+detailed router leaves it in place (``eco/eco1_route.tcl``). The routing
+runs in rounds. A pin that the router can not reach (DRT-1231) has the nets
+of the cells within 1 um of it routed again. A round that ends with
+violations is followed by one in which the nets that the violations name,
+and the kept nets with a wire within 1 um of one, are routed again. The
+frozen flow's final stage then makes the final database, its parasitics and
+the GDS. The routing has not yet converged (run 012).

@@ -144,6 +144,48 @@ left is listed under Status. The views for integration are built by `make
 views` (and `make signoff`) from the final layout and are not committed;
 `doc/integration.rst` describes them.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 adds continuous capture: `CONFIG.AUTO_ARM` re-arms a window
+whose export has ended, `LAST_FRAME` pairs each frame's number with its
+dropped descriptors, and `ID.version` reads 2 (the MBD interface document,
+section on continuous capture). Nothing changes at the ports, in the frame or
+in any latency. It is made as an ECO on release 1.0's final layout, with the
+frozen design untouched: `rtl/`, `constraints/` and `flow/` stay equal to
+commit 3b94680, and the change lives in `eco/` (the MBD design plan, section
+on release 1.1). `make eco1` applies the RTL, model and bench patches to a
+copy under `build/mbd_eco1/src`, synthesizes the patched RTL with the frozen
+synthesis, synthesizes the change on its own, and runs the ECO scripts on
+`build/mbd/results/6_final.odb`. `signoff/mbd_eco1.toml` signs it off on the
+same limits, with the released database as its frozen start.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| bench, twelve runs within 40 s | pass | 16 of 16 items, 3.1 s of simulation; workload run 14,233 cycles | CI at commit c2a2cb8, `signoff run signoff/mbd_eco1.toml --only lock,design,bench,coverage,mutants` |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | same run |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%; the survivor is mutant 105 of release 1.0, proved equivalent | same run |
+| bad register-file variants caught by the bench | every one | 10 of 10 (`make bench-variants`, 696 s) | run 012 |
+| frame count's wrap | proved from any start value | basecase and induction pass (`make frame-count-proof`); a saturating count fails | run 012 |
+| cells added | at most 418 | 275 (209 of the change, 33 of them flops, 40 taps, 26 repair buffers) | run 012, placement |
+| released cells moved | 0 | 0 | run 012, placement |
+| nets routed again | at most 1,558 (3%) | see Status | run 012 |
+| timing through new cells | >= 0 | setup +10.4 ps at SS, hold +43.8 ps at FF on placement parasitics | run 012, `eco/eco1.tcl` report |
+| detailed routing | 0 violations | not reached, see Status | run 012 |
+
+Status: release 1.1 is not signed off. The function side is complete and
+passes: the interface, the review rows P1 to P3 and C1 to C6, the RTL patch,
+the reference model and the bench, coverage and mutants on the patched copy
+(in CI), the bad variants, and the frame-count proof. The ECO places the
+change's 275 cells in free sites with no released cell moved, clocks and
+stitches its flops, and meets timing through the new cells on placement
+parasitics. Its incremental detailed routing has not converged (run 012,
+`runs/012_eco1_incremental_route.rst`), so there is no routed release 1.1
+layout, no `mbd_eco1` sign-off run beyond the function checks, no project
+check on an ECO layout and no views of release 1.1. `make signoff` runs
+release 1.0's steps and then release 1.1's, which stop at the ECO's routing
+stage. The issue's final clean run from an empty build folder has not been
+made.
+
 ## Use
 
 | command | what it does |
@@ -155,7 +197,12 @@ views` (and `make signoff`) from the final layout and are not committed;
 | `make port-timing`, `make model-check`, `make topk-equiv` | the port paths against the neighbours' edge, the boundary models against flat timing, the topk table against the frozen one |
 | `make early` | `signoff run signoff/mbd.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
-| `make signoff` | the whole flow to GDS, then the whole sign-off run, the views and the project's own checks: topk equivalence, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset, each with its bad cases |
+| `make mutant-proof` | the proof that sign-off's surviving mutant 105 never reaches a port after a core reset of the minimum length |
+| `make eco1-src`, `make eco1-synth` | the patched release 1.1 sources under `build/mbd_eco1/src`, and their synthesis with the frozen flow |
+| `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing and the frozen final stage, into `build/mbd_eco1/` |
+| `make frame-count-proof`, `make bench-variants` | the proof of `LAST_FRAME`'s count from any start value, and the release 1.1 bench against ten bad register files |
+| `make clock-report-eco1` ... `make compare-views-eco1` | each layout check of release 1.0 on the ECO's layout (target name with `-eco1`), and its views against release 1.0's |
+| `make signoff` | release 1.0's flow to GDS, its sign-off run, views and project checks (topk equivalence, mutant proof, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset), then release 1.1's ECO, sign-off run, proofs, bench variants and the same checks on its layout, each with its bad cases |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also needs
@@ -168,6 +215,7 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 | folder | contents |
 |---|---|
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
+| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder and the ECO scripts, and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
 | `tb/` | the self-checking testbench and its runs |
