@@ -12,9 +12,21 @@ proc ::eco1::fail {message} {
     utl::error FLW 1201 "ECO1: $message"
 }
 
+# A kept net keeps its wires and gives up its guides, which are saved for a later round
+proc ::eco1::keep {net} {
+    set saved {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set ::eco1::cleared [$net getName] $saved
+    $net clearGuides
+}
+
 # Kept nets lose their guides, so that the router leaves their wires in place. A pin that the router can not
 # reach (DRT-1231) has the nets around it routed again, with their guides back.
-set cleared {}
+set ::eco1::cleared {}
 set signal_nets 0
 set routed 0
 foreach net [$block getNets] {
@@ -27,14 +39,7 @@ foreach net [$block getNets] {
         incr routed
         continue
     }
-    set saved {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set cleared [$net getName] $saved
-    $net clearGuides
+    ::eco1::keep $net
 }
 
 proc ::eco1::reroute {net} {
@@ -52,7 +57,6 @@ proc ::eco1::reroute {net} {
     }
     dict set ::eco1::touched [$net getName] $net
 }
-set ::eco1::cleared $cleared
 set ::eco1::touched {}
 
 # Nets named in the router's remaining violations, and the kept nets with a wire within 1 um of one
@@ -152,14 +156,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $violated [$net getName]] || ![llength [$net getGuides]]} continue
-        set saved {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        dict set ::eco1::cleared [$net getName] $saved
-        $net clearGuides
+        ::eco1::keep $net
     }
     dict for {name net} $violated {
         ::eco1::reroute $net

@@ -147,3 +147,13 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,857
      - 011_clean_signoff_every_step.rst
+   * - 012
+     - release 1.1 patch on run 011's layout
+     - ECO placement, repair and incremental routing trials; not routed
+     - +10.4 through new cells (placement parasitics)
+     -
+     - +43.8 through new cells (placement parasitics)
+     - 0
+     - 983 router violations
+     -
+     - 012_eco1_incremental_route.rst
