@@ -104,5 +104,25 @@ Routing trials
    77 between new nets, and 181 name a supply net. Half lie in the
    north-west, where the AHB bridge's holding register and the register
    file are.
-5. Rounds with every kept net that has a wire within 1 um of a violation
-   routed again as well: see below.
+5. Commit 70725ec, rounds with every kept net that has a wire point within
+   1 um of a violation routed again as well. The first round stopped in pin
+   access on the same pin; the second, with the 56 nets around it, went
+   3,007, 1,053, 1,023 and 983 again; the third routed again 5,969 nets
+   (over the goal of 1,558, 3% of the signal nets) and went 21,299, 3,219,
+   2,455 and 1,191 in its first four passes. It was still running when this
+   record was written, so its end is not known.
+
+CI at commit 7f68e31 (a fresh clone) passed: 3 passed, 0 failed, the flow
+part in 819 s.
+
+What is left
+------------
+
+No routed release 1.1 layout exists, so the final stage, the ``mbd_eco1``
+sign-off run beyond its function checks, the layout checks on the ECO, its
+views and their comparison with release 1.0's were not run. The nets that
+conflict with kept wires lie mostly around the AHB bridge's holding register
+in the north-west, where the change's read data joins 32 existing D nets;
+moving the change's read logic and ``LAST_FRAME`` away from that corner, or
+a larger but bounded set of neighbours chosen by the gcells that the new
+nets' guides cross, are the next things to try.

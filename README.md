@@ -179,12 +179,18 @@ the reference model and the bench, coverage and mutants on the patched copy
 change's 275 cells in free sites with no released cell moved, clocks and
 stitches its flops, and meets timing through the new cells on placement
 parasitics. Its incremental detailed routing has not converged (run 012,
-`runs/012_eco1_incremental_route.rst`), so there is no routed release 1.1
+`runs/012_eco1_incremental_route.rst`): routing the 372 changed and crossing
+nets stalls at 983 violations against kept wires, and routing 5,969 nets
+around those violations came down to 1,191 in four passes, over the goal of
+1,558 nets routed again. So there is no routed release 1.1
 layout, no `mbd_eco1` sign-off run beyond the function checks, no project
 check on an ECO layout and no views of release 1.1. `make signoff` runs
 release 1.0's steps and then release 1.1's, which stop at the ECO's routing
 stage. The issue's final clean run from an empty build folder has not been
-made.
+made. Release 1.1's figures come from run 012, in the working tree at
+commits c2a2cb8 to 70725ec; release 1.0's remain run 011's, and
+`signoff run signoff/mbd.toml` with the shared configuration and the locked
+limits still reads `SIGNOFF PASS mbd: 29 passed` on its layout (run 012).
 
 ## Use
 
