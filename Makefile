@@ -349,8 +349,9 @@ eco1-place: eco1-change
 		test -f $(ECO1_RESULTS)/5_1_eco1.odb'
 
 eco1-route: eco1-place
-	@$(ECO1_STAGE) route $(ECO1_RESULTS)/5_route.odb place "$(SETTINGS)" eco/eco1_route.tcl -- \
+	@$(ECO1_STAGE) route $(ECO1_RESULTS)/5_route.odb place "$(SETTINGS)" eco/fix_kept.py eco/eco1_route.tcl -- \
 		sh -c 'rm -f $(ECO1_RESULTS)/5_route.odb && \
+		openroad -python -no_init -exit eco/fix_kept.py $(ECO1_RESULTS)/5_1_eco1.odb $(ECO1_RESULTS)/5_1_eco1_held.odb && \
 		$(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route && \
 		test -f $(ECO1_RESULTS)/5_route.odb && cp $(ECO1_RESULTS)/0_start.sdc $(ECO1_RESULTS)/5_route.sdc'
 
