@@ -112,8 +112,8 @@ set held 0
 foreach net [$block getNets] {
     if {[::eco1::is_held $net]} {
         ::eco1::hold_guides $net
-        # The router's writer replaces the wires of every net, special ones too, so a held net's wire is
-        # taken off the net while the router runs and put back after
+        # A held net's wire is taken off the net while the router runs and put back after: in a trial that
+        # left it on, the held nets came out of the router without wires
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             ::eco1::fail "held net [$net getName] has no wire"
