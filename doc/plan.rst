@@ -399,11 +399,32 @@ wires. That stage is part of release 1.0 and is kept as it is.
 The release 1.1 ECO routes incrementally. Global routing runs in incremental
 mode over the edits. The nets that are routed again are every net of a new
 cell or with other pins than before, and the kept nets whose M2 wires cross
-a new cell. Every other net keeps its wires and loses its guides, so the
-detailed router leaves it in place (``eco/eco1_route.tcl``). The routing
-runs in rounds. A pin that the router can not reach (DRT-1231) has the nets
-of the cells within 1 um of it routed again. A round that ends with
-violations is followed by one in which the nets that the violations name,
-and the kept nets with a wire within 1 um of one, are routed again. The
+a new cell (377 nets). Every other net keeps its released wires.
+
+The cause of the earlier failures lay in how the router sees kept wires. A
+kept net is an ordinary routed net, and the router's track assignment takes
+only pins, blockages and special (supply) wiring as fixed shapes, not the
+wires of ordinary nets. It therefore put the new nets' long M5 and M6 runs on
+tracks that kept wires already used, and once its workers had joined the
+runs at their borders on those tracks they could not move them: run 012's
+violations repeated every 4 um along such runs, shorts of a new net with one
+kept wire. Routing the named nets again, or their neighbours, only moved the
+same conflict to other tracks.
+
+So the ECO holds the kept nets on their released wires
+(``eco/fix_kept.py``): each kept net is made a special net whose special
+wiring copies its wire's shapes, segments, vias and the router's patches
+(the patches read from a DEF of the block, checked against their count).
+Its own wire is taken off the net while the router runs, and its guides are
+set aside. Track assignment and the router then see every kept wire as a
+fixed shape and route the new nets around them. The access-point catalog is
+cleared before routing, since with the released cells' access points beside
+new cells without any the router crashed in writing its own back. After
+routing, each held net drops the copy, gets its own wire and guides back and
+is an ordinary net again, and the script compares every net's wire with the
+released one (``eco/eco1_route.tcl``). A held net that a remaining violation
+names would be let go and routed again in a next round, and a pin that the
+router can not reach (DRT-1231) has the nets of the cells within 1 um of it
+routed again; neither was needed in the working-tree trial (run 013). The
 frozen flow's final stage then makes the final database, its parasitics and
-the GDS. The routing has not yet converged (run 012).
+the GDS.

@@ -394,10 +394,38 @@ set placement_report [open $::eco1::reports/eco1_placement.rpt w]
 global_connect
 utl::info FLW 1213 "ECO1: [llength $new_cells] cells placed in free sites"
 
+# A clock net is gated when a clock gate drives it or any net on its way back to the port. The first trial
+# looked at the leaf's own driver only, and hung flops on leaves below the register map's clock gate, where
+# the bench on the final netlist read LAST_FRAME's dropped count as 0.
+proc ::eco1::gated {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    ::eco1::fail "the clock net [$net getName] does not lead back to a port within 64 cells"
+}
+
 # Clock: each new flop hangs on the nearest ungated clk_core leaf that has room, which is a leaf of fewer
 # than 32 sinks with them, whose latest sink is at least 20 ps inside the 350 ps insertion limit. Only those
-# leaves are routed again.
+# leaves are routed again. The released registers' clock arrivals (SS, on the released parasitics) are kept
+# for the scan order below.
 set leaves {}
+set ::eco1::arrival {}
 dict for {name inst} $::eco1::registers {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -416,13 +444,15 @@ dict for {name inst} $::eco1::registers {
         set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
         if {[string is double -strict $arrival]} {
             set late [expr {max($late, $arrival)}]
+            dict set ::eco1::arrival [[$iterm getInst] getName] $arrival
         }
     }
-    if {$gated || $late > 330.0} continue
+    if {$gated || [::eco1::gated $clock_net] || $late > 330.0} continue
     dict set leaves [$clock_net getName] [list $clock_net $sinks $late]
 }
 set clock_report [open $::eco1::reports/eco1_clock.rpt w]
 set leaf_taken {}
+set ::eco1::leaf_of {}
 foreach flop $new_flops {
     lassign [::eco1::center $flop] fx fy
     set best {}
@@ -445,14 +475,20 @@ foreach flop $new_flops {
     lassign $best distance name clock_net sinks late
     [$flop findITerm CLK] connect $clock_net
     dict incr leaf_taken $name
+    dict set ::eco1::arrival [$flop getName] $late
+    dict set ::eco1::leaf_of [$flop getName] $name
     puts $clock_report [format "%-36s leaf %-10s %2d sinks, latest %6.1f ps, %5.1f um away" [::mbd::name $flop] $name \
         $sinks $late [::mbd::um $distance]]
 }
 close $clock_report
 
-# Scan: the new flops form one run, nearest neighbour first, entered into the chain just ahead of the released
-# clk_core scan flop nearest to them, so that only the net into that flop's scan input changes. Their scan
-# enable is a new net, tapped from the scan_en port before its buffer.
+# Scan: the new flops form one run, entered into the chain just ahead of the released clk_core scan flop
+# nearest to them, so that only the net into that flop's scan input changes. The run goes leaf by leaf in the
+# order of the leaves' clock arrival, nearest neighbour first within a leaf, so that no shift hop captures
+# much later than it launches: in the first trial a nearest-neighbour run across leaves missed hold at FF by
+# 11.8 ps on a direct QN to SI hop. Of the two directions (latest leaf first, or earliest first), the one
+# whose worst hop, the entry and exit hops included, captures least later than it launches is taken. Their
+# scan enable is a new net, tapped from the scan_en port before its buffer.
 set xs [lmap flop $new_flops {lindex [::eco1::center $flop] 0}]
 set ys [lmap flop $new_flops {lindex [::eco1::center $flop] 1}]
 set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -461,6 +497,7 @@ set best {}
 dict for {name inst} $::eco1::registers {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[::mbd::clock_port [$inst findITerm CLK]] ne "clk_core"} continue
+    if {![dict exists $::eco1::arrival [$inst getName]]} continue
     lassign [::eco1::center $inst] x y
     set distance [expr {abs($x - $cx) + abs($y - $cy)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -468,22 +505,76 @@ dict for {name inst} $::eco1::registers {
     }
 }
 set next [lindex $best 1]
-set run {}
-set left $new_flops
-lassign [::eco1::center $next] px py
-while {[llength $left]} {
-    set nearest {}
-    foreach flop $left {
-        lassign [::eco1::center $flop] x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $flop]
+set previous ""
+foreach iterm [[[$next findITerm SI] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set previous [$iterm getInst]
+    }
+}
+
+# Leaves in the order of arrival, latest first, and each leaf's flops nearest neighbour first
+proc ::eco1::leaf_run {flops} {
+    set by_leaf {}
+    foreach flop $flops {
+        dict lappend by_leaf [dict get $::eco1::leaf_of [$flop getName]] $flop
+    }
+    set order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $by_leaf] {
+        list $leaf [dict get $::eco1::arrival [[lindex [dict get $by_leaf $leaf] 0] getName]]}]]
+    set run {}
+    foreach entry $order {
+        set left [dict get $by_leaf [lindex $entry 0]]
+        lassign [::eco1::center [lindex $left 0]] px py
+        while {[llength $left]} {
+            set nearest {}
+            foreach flop $left {
+                lassign [::eco1::center $flop] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $flop]
+                }
+            }
+            set flop [lindex $nearest 1]
+            lappend run $flop
+            set left [lsearch -all -inline -not -exact $left $flop]
+            lassign [::eco1::center $flop] px py
         }
     }
-    set flop [lindex $nearest 1]
-    set run [linsert $run 0 $flop]
-    set left [lsearch -all -inline -not -exact $left $flop]
-    lassign [::eco1::center $flop] px py
+    return $run
+}
+proc ::eco1::arrival_of {inst} {
+    if {$inst eq "" || ![dict exists $::eco1::arrival [$inst getName]]} {
+        return ""
+    }
+    return [dict get $::eco1::arrival [$inst getName]]
+}
+
+# The hops of a run with their capture arrival less launch arrival, and the worst of them
+proc ::eco1::hops {run previous next} {
+    set chain [concat [list $previous] $run [list $next]]
+    set hops {}
+    set worst -1e9
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+        set from [::eco1::arrival_of [lindex $chain [expr {$k - 1}]]]
+        set to [::eco1::arrival_of [lindex $chain $k]]
+        if {$from eq "" || $to eq ""} continue
+        set late [expr {$to - $from}]
+        lappend hops [list [::mbd::name [lindex $chain [expr {$k - 1}]]] [::mbd::name [lindex $chain $k]] $late]
+        set worst [expr {max($worst, $late)}]
+    }
+    return [list $worst $hops]
+}
+set down [::eco1::leaf_run $new_flops]
+set up [lreverse $down]
+lassign [::eco1::hops $down $previous $next] worst_down hops_down
+lassign [::eco1::hops $up $previous $next] worst_up hops_up
+if {$worst_down <= $worst_up} {
+    set run $down
+    set hops $hops_down
+    set worst $worst_down
+} else {
+    set run $up
+    set hops $hops_up
+    set worst $worst_up
 }
 set next_si [$next findITerm SI]
 [[lindex $run 0] findITerm SI] connect [$next_si getNet]
@@ -505,9 +596,10 @@ lappend new_cells $scan_tap
 ::eco1::place_cells [list $scan_tap] $placement_report
 
 set chain_report [open $::eco1::reports/eco1_chains.rpt w]
-puts $chain_report "[llength $run] new flops, ahead of [::mbd::name $next]:"
-foreach flop $run {
-    puts $chain_report "  [::mbd::name $flop]"
+puts $chain_report "[llength $run] new flops, ahead of [::mbd::name $next]; worst hop captures [format %.1f $worst] ps after it launches (SS, released parasitics):"
+foreach hop $hops {
+    lassign $hop from to late
+    puts $chain_report [format "  %-40s -> %-40s %6.1f ps" $from $to $late]
 }
 close $chain_report
 utl::info FLW 1214 "ECO1: [llength $new_flops] flops on [dict size $leaf_taken] clock leaves, in the chain ahead of [::mbd::name $next]"

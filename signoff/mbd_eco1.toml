@@ -16,7 +16,8 @@ gds = "$work/results/6_final.gds"
 [frozen]
 start = "build/mbd/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "netlist, logic and base_layers change with the new registers and their logic; the wires change on the rerouted nets"
+except = ["u_regs.cfg_auto_arm$_SDFFE_PP0P_", "u_regs.last_frame*"]
+reason = "netlist, logic and base_layers change with the new registers and their logic; the wires change on the rerouted nets; the clock tree keeps its cells and places, and gains the 33 new registers (CONFIG.AUTO_ARM and LAST_FRAME) as sinks of its leaves"
 
 # Size of the change: 209 cells of logic with 33 flops, a buffer for each of the 39 released nets it reads,
 # and the repairs' buffers; at most twice the logic
