@@ -204,8 +204,12 @@ foreach net [$block getNets] {
                 if {[llength $last] && $layer in {M1 M2}} {
                     lassign $last x0 y0
                     lassign $point x1 y1
-                    ::eco1::add_shape ::[expr {$layer eq "M2" && !$hard ? "M2" : "M1"}]_shapes [list [expr {min($x0, $x1) - 9}] [expr {min($y0, $y1) - 9}] \
-                        [expr {max($x0, $x1) + 9}] [expr {max($y0, $y1) + 9}]] $name
+                    # An M2 wire reaches 150 nm past its ends here: the scan flops' SE and SI pins are on M2,
+                    # and a kept M2 wire that ended just beside one broke the end-of-line keep-out in the
+                    # first trial, which the router does not see between a held wire and a cell
+                    set reach [expr {$layer eq "M2" ? 150 : 9}]
+                    ::eco1::add_shape ::[expr {$layer eq "M2" && !$hard ? "M2" : "M1"}]_shapes [list [expr {min($x0, $x1) - $reach}] [expr {min($y0, $y1) - 9}] \
+                        [expr {max($x0, $x1) + $reach}] [expr {max($y0, $y1) + 9}]] $name
                 }
                 set last $point
             }
@@ -465,14 +469,24 @@ foreach flop $new_flops {
             lassign [::eco1::center [$iterm getInst]] x y
             set distance [expr {abs($x - $fx) + abs($y - $fy)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $name $clock_net $sinks $late]
+                set best [list $distance $name $clock_net $sinks $late [$iterm getInst]]
             }
         }
     }
     if {$best eq ""} {
         ::eco1::fail "no clk_core leaf with room for [$flop getName]"
     }
-    lassign $best distance name clock_net sinks late
+    lassign $best distance name clock_net sinks late sink
+    # A flop that is more than 5 um from its leaf's nearest sink moves to the free site nearest that sink, by
+    # the placement rule above: in the first trial flops up to 33 um from their leaves took a leaf's clock
+    # slew to 61.4 ps at TT (limit 60)
+    if {$distance > 5000} {
+        lassign [::eco1::center $sink] x y
+        $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [[$sink getBBox] yMin]
+        ::eco1::place_cells [list $flop] $placement_report 1
+        lassign [::eco1::center $flop] fx fy
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    }
     [$flop findITerm CLK] connect $clock_net
     dict incr leaf_taken $name
     dict set ::eco1::arrival [$flop getName] $late
