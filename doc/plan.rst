@@ -363,11 +363,14 @@ Each new cell is aimed at the mean place of the cells that drive what it
 reads and take what it drives, and a tap at its driver alone. Every released
 cell is left where it is. A new cell takes the free site nearest its aim
 that has no kept M1 wire over it and no kept M2 wire of a clock net or of a
-net of more than six pins, and a kept M2 wire of a smaller net across the
-cell costs as much as 2 um of distance. Those smaller nets are then routed
-again. Large nets are kept off, since a 44-pin scan-enable net routed again
-around a new cell found one of its own pins closed in by kept wires
-(DRT-1231).
+net of more than six pins within 150 nm of it, and a kept M2 wire of a
+smaller net within 150 nm of the cell costs as much as 2 um of distance.
+Those smaller nets are then routed again. The 150 nm reach past a wire's end
+is there because the scan flops' SE and SI pins are on M2: in a trial a kept
+M2 wire that ended just beside one broke the end-of-line keep-out, and the
+router does not check a held wire against a cell (see Routing). Large nets
+are kept off, since a 44-pin scan-enable net routed again around a new cell
+found one of its own pins closed in by kept wires (DRT-1231).
 
 The new paths are repaired on placement parasitics for slew, setup (8 ps)
 and hold (5 ps), the ECO margins of the plan, with every released net held.
@@ -375,13 +378,24 @@ A released cell that a repair sizes is set back to its own master, so it
 stays in its place, and the repairs' buffers go to free sites by the same
 rule, after which slew is repaired again.
 
-Each new flop hangs on the nearest ungated ``clk_core`` leaf that has room:
-under 32 sinks with the new ones, and a latest sink at least 20 ps inside
-the 350 ps insertion limit. Only those leaves are routed again. The new
-flops form one run, nearest neighbour first, entered into the chain just
-ahead of the released scan flop nearest to them, so only the net into that
-flop's scan input changes and that chain grows by 33. Their scan enable is a
-net of its own, tapped from the ``scan_en`` port before its buffer. The scan
+Each new flop hangs on the nearest ``clk_core`` leaf that has room and no
+clock gate on its way back to the port: under 32 sinks with the new ones,
+and a latest sink at least 20 ps inside the 350 ps insertion limit. A flop
+more than 5 um from that leaf's nearest sink moves to the free site nearest
+that sink. Only those leaves are routed again. Both rules come from trials:
+a test that looked only at the leaf's own driver hung LAST_FRAME flops below
+the register map's clock gate, and the bench on the final netlist then read
+the dropped count as 0; and flops up to 33 um from their leaves took a
+leaf's clock slew to 61.4 ps at TT, over the 60 ps limit.
+
+The new flops form one run, entered into the chain just ahead of the
+released scan flop nearest to them, so only the net into that flop's scan
+input changes and that chain grows by 33. The run goes leaf by leaf in the
+order of the leaves' clock arrival (nearest neighbour first within a leaf),
+in the direction whose worst hop, entry and exit included, captures least
+later than it launches, since a nearest-neighbour run across leaves missed
+hold at FF by 11.8 ps on a direct QN to SI hop. Their scan enable is a net
+of its own, tapped from the ``scan_en`` port before its buffer. The scan
 ports do not change.
 
 Routing
