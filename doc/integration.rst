@@ -444,6 +444,17 @@ frame can end about 200 ns after a frame at the shortest spacing.
 The views of release 1.1 are built by ``make views-eco1`` into
 ``build/mbd_eco1/views/`` and checked like release 1.0's, and ``make
 compare-views-eco1`` requires the abstract to equal release 1.0's and
-reports how far each timing arc moved. They have not been built yet: the
-ECO's incremental routing has not converged (run 012), so there is no
-routed release 1.1 layout. Until there is, the chip integrates release 1.0.
+reports how far each timing arc moved. In run 013 the abstract was the same
+as release 1.0's (250.614 by 156.6 um, 510 pins, the same obstructions), and
+the largest moves of a timing arc were +9.7 ps at SS on the clock-to-output
+of ``scan_out[14]`` (a scan output) and -8.3 ps at FF on the setup
+constraint of ``rst_core_n``. The chip's port budgets against the
+neighbours' edge are checked again on release 1.1's layout by ``make
+port-timing-eco1``, which passed, and the boundary models against flat
+timing by ``make model-check-eco1``, which passed. Release 1.1 adds 33
+registers to the ``clk_core`` tree's leaves: insertion at SS is 346.6 ps
+(release 1.0: 345.5 ps) and skew 75.8 ps (75.6 ps), so the edge that the
+neighbours see stays within the 350 ps of the plan; worst port setup is
++78.0 ps at SS and worst port hold +8.9 ps at FF (``irq``) against that
+edge. The chip integrates release 1.1 in place of release 1.0 with the same
+floorplan entry; only the timing views change, within the moves above.

@@ -439,6 +439,6 @@ is an ordinary net again, and the script compares every net's wire with the
 released one (``eco/eco1_route.tcl``). A held net that a remaining violation
 names would be let go and routed again in a next round, and a pin that the
 router can not reach (DRT-1231) has the nets of the cells within 1 um of it
-routed again; neither was needed in the working-tree trial (run 013). The
+routed again; neither was needed in run 013. The
 frozen flow's final stage then makes the final database, its parasitics and
 the GDS.

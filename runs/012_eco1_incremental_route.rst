@@ -126,3 +126,7 @@ in the north-west, where the change's read data joins 32 existing D nets;
 moving the change's read logic and ``LAST_FRAME`` away from that corner, or
 a larger but bounded set of neighbours chosen by the gcells that the new
 nets' guides cross, are the next things to try.
+
+Run 013 found the cause of the stall (the router's track assignment does not
+see the wires of ordinary nets, so it put new nets on kept wires' tracks) and
+routed the ECO with every kept net held on its released wire; see its record.

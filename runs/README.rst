@@ -157,3 +157,14 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 983 router violations
      -
      - 012_eco1_incremental_route.rst
+   * - 013
+     - release 1.0 (frozen) and release 1.1 (patched copy)
+     - clean ``make signoff`` of both; release 1.1 routed incrementally
+       (413 nets routed again); both ``SIGNOFF PASS``
+     - +14.4 (both releases)
+     - 0
+     - +3.1 (both releases)
+     - 0
+     - 0
+     - 6,856.9 (1.0), 6,892.3 (1.1)
+     - 013_eco1_clean_signoff.rst

@@ -74,12 +74,17 @@ Clock arrival per sink class, run 011, late analysis with the SDC's derates
 
 ## Status
 
-Signed off. `make signoff` from a clean clone (run 011) reached GDS, its
-sign-off run read `SIGNOFF PASS mbd: 27 passed` (lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable: the lock check had no
-locked limits beside the clone, and the run wrote its record), and every
-project check in it passed with its bad cases, so it ended with `signoff:
-every step passed` and exit 0. `signoff/pending` is empty.
+Both releases are signed off. Run 013 (`runs/013_eco1_clean_signoff.rst`)
+was `make signoff SIGNOFF_ARGS=--record` in a clean clone with the locked
+limits beside it: it built release 1.0 from an empty build folder and then
+release 1.1 from its first stage, and read `SIGNOFF PASS mbd: 28 passed` and
+`SIGNOFF PASS mbd_eco1: 29 passed`, each with the lock check passed. Every
+project check and bad case of both releases passed, and the run ended with
+`signoff: every step passed`. Release 1.0's figures in this README are run
+011's, which run 013 gave again exactly; release 1.1's come from run 013 at
+commit 825b5ab. `signoff/pending` is empty.
+
+Release 1.0, as signed off in run 011:
 
 Run 010's four project misses were fixed at their causes (review rows D7 to
 D9, R8 and S1):
@@ -144,7 +149,7 @@ left is listed under Status. The views for integration are built by `make
 views` (and `make signoff`) from the final layout and are not committed;
 `doc/integration.rst` describes them.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release 1.1 adds continuous capture: `CONFIG.AUTO_ARM` re-arms a window
 whose export has ended, `LAST_FRAME` pairs each frame's number with its
@@ -161,36 +166,68 @@ same limits, with the released database as its frozen start.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench, twelve runs within 40 s | pass | 16 of 16 items, 3.1 s of simulation; workload run 14,233 cycles | CI at commit c2a2cb8, `signoff run signoff/mbd_eco1.toml --only lock,design,bench,coverage,mutants` |
-| coverage | 90% of lines and branches | 99.7% and 99.7% | same run |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95%; the survivor is mutant 105 of release 1.0, proved equivalent | same run |
-| bad register-file variants caught by the bench | every one | 10 of 10 (`make bench-variants`, 696 s) | run 012 |
-| frame count's wrap | proved from any start value | basecase and induction pass (`make frame-count-proof`); a saturating count fails | run 012 |
-| cells added | at most 418 | 275 (209 of the change, 33 of them flops, 40 taps, 26 repair buffers) | run 012, placement |
-| released cells moved | 0 | 0 | run 012, placement |
-| nets routed again | at most 1,558 (3%) | see Status | run 012 |
-| timing through new cells | >= 0 | setup +10.4 ps at SS, hold +43.8 ps at FF on placement parasitics | run 012, `eco/eco1.tcl` report |
-| detailed routing | 0 violations | not reached, see Status | run 012 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS mbd_eco1: 29 passed`, lock included | run 013 |
+| bench, twelve runs within 40 s | pass | 16 of 16 items; workload run 14,233 cycles | run 013 |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | run 013 |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95%; the survivor is mutant 105 of release 1.0, proved equivalent | run 013 |
+| equivalence of the final netlist with the patched RTL's synthesis | pass | 6 of 6 items | run 013, sign-off `equiv` |
+| bad register-file variants caught by the bench | every one | 10 of 10 (`make bench-variants`) | run 013 |
+| frame count's wrap | proved from any start value | basecase and induction pass; a saturating count fails | run 013, `make frame-count-proof` |
+| cells added | at most 418 | 273 (209 of the change, 33 of them flops; 40 taps; 24 repair buffers) | run 013, sign-off `frozen` |
+| released cells moved or removed | 0 | 0 and 0 | run 013, sign-off `frozen` |
+| nets routed again | at most 1,558 (3%) | 413 (360 changed, 53 kept nets beside new cells) | run 013, sign-off `frozen` |
+| setup at SS / hold at FF | >= 0 | +14.4 ps / +3.1 ps (release 1.0: +14.4 / +3.1) | run 013 |
+| clock slew at TT | 60 ps | 58.1 ps (release 1.0: 58.0) | run 013, sign-off `clocks` |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 346.6 ps and 75.8 ps (release 1.0: 345.5 and 75.6); 236.5 and 57.0 ps at FF | run 013, `scripts/clock_report` |
+| port registers at SS, SRAM lead | 300 to 350 ps, 35 to 50 ps | 308.8 to 342.5 ps, 43.6 ps | run 013, `scripts/clock_report` |
+| port paths against the neighbours' 350 ps | >= 0 | worst setup +78.0 ps at SS, worst hold +8.9 ps at FF (`irq`) | run 013, `scripts/port_timing` |
+| hold-buffer area, SLVT share | under 10%, at most 25% | 3.46%, 2.03% | run 013, `scripts/hold_buffers`, `scripts/vt_share` |
+| scan shift | every chain, with the new flops | 17 of 17 chains pass; the chain that took the 33 new flops has 467 | run 013, `scripts/scan_sim` |
+| reset to known outputs | both resets, and each alone | pass | run 013, `scripts/reset_sim` |
+| boundary models against flat timing | within 5 ps | pass | run 013, `scripts/model_check` |
+| router violations, DRC | 0 | 0, 0 | run 013 |
+| abstract and timing models against release 1.0 | same abstract | the same abstract (510 pins); largest arc moves +9.7 ps at SS (`scan_out[14]` clock-to-output) and -8.3 ps at FF (`rst_core_n` setup) | run 013, `make compare-views-eco1` |
 
-Status: release 1.1 is not signed off. The function side is complete and
-passes: the interface, the review rows P1 to P3 and C1 to C6, the RTL patch,
-the reference model and the bench, coverage and mutants on the patched copy
-(in CI), the bad variants, and the frame-count proof. The ECO places the
-change's 275 cells in free sites with no released cell moved, clocks and
-stitches its flops, and meets timing through the new cells on placement
-parasitics. Its incremental detailed routing has not converged (run 012,
-`runs/012_eco1_incremental_route.rst`): routing the 372 changed and crossing
-nets stalls at 983 violations against kept wires, and routing 5,969 nets
-around those violations came down to 1,191 in four passes, over the goal of
-1,558 nets routed again. So there is no routed release 1.1
-layout, no `mbd_eco1` sign-off run beyond the function checks, no project
-check on an ECO layout and no views of release 1.1. `make signoff` runs
-release 1.0's steps and then release 1.1's, which stop at the ECO's routing
-stage. The issue's final clean run from an empty build folder has not been
-made. Release 1.1's figures come from run 012, in the working tree at
-commits c2a2cb8 to 70725ec; release 1.0's remain run 011's, and
-`signoff run signoff/mbd.toml` with the shared configuration and the locked
-limits still reads `SIGNOFF PASS mbd: 29 passed` on its layout (run 012).
+![Release 1.1 layout](doc/layout_eco1.png)
+
+The picture is release 1.1's final layout from run 013, drawn by
+`scripts/layout_picture.py --start` against release 1.0's database: the
+273 new cells are the red squares. Most sit in the north-west beside the
+register file and the AHB bridge, the taps beside their released drivers.
+
+Status: signed off in run 013 (`SIGNOFF PASS mbd_eco1: 29 passed`, lock,
+frozen and goals included), with every project check on the ECO's layout and
+its bad cases passing. Release 1.1 uses a little of release 1.0's thin clock
+margins but takes none past its limit: insertion 346.6 of 350 ps (was
+345.5), skew 75.8 of 80 ps (was 75.6), clock slew 58.1 of 60 ps at TT (was
+58.0). Hold at FF (+3.1 ps) and setup at SS (+14.4 ps) are release 1.0's to
+0.02 ps. RELEASE_DECLARATION
+
+Noticed and left alone:
+
+- The farthest new flop is 14.6 um from its leaf's nearest sink: the rule
+  moves a flop to the free site nearest that sink, and nearer sites were
+  taken or crossed by kept M2 wires.
+- The router does not check a held wire against a cell, so a conflict
+  between a new cell and a kept wire is seen only by sign-off's routing and
+  DRC checks (which passed). The placement rules keep new cells off kept M1
+  wires and 150 nm away from the ends of kept M2 wires for that reason.
+- `eco/eco1_route.tcl` compares each net's wire with the released one
+  without the patches' coordinates; sign-off's `nets_rerouted` (413) is the
+  figure of record, and the script counted the same 413.
+- The chain that takes the 33 new flops grows from 434 to 467.
+- The mutant proof's helper invariants fit only mutant 105, and the bench
+  checks the frame-spacing formula only for 65-beat frames.
+
+
+The ECO's incremental routing works because kept nets are held on their
+released wires: `eco/fix_kept.py` copies each kept net's wire into special
+wiring of the same net, which the router's track assignment and workers see
+as fixed, and `eco/eco1_route.tcl` takes the net's own wire off while the
+router runs and puts it back after. Run 012's stall came from track
+assignment, which does not see the wires of ordinary nets: it put new nets
+on tracks that kept wires used, and the router could not move them where its
+workers joined them (the plan's routing section, and run 013's record).
 
 ## Use
 
@@ -205,7 +242,7 @@ limits still reads `SIGNOFF PASS mbd: 29 passed` on its layout (run 012).
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make mutant-proof` | the proof that sign-off's surviving mutant 105 never reaches a port after a core reset of the minimum length |
 | `make eco1-src`, `make eco1-synth` | the patched release 1.1 sources under `build/mbd_eco1/src`, and their synthesis with the frozen flow |
-| `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing and the frozen final stage, into `build/mbd_eco1/` |
+| `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing with every kept net held on its released wire, and the frozen final stage, into `build/mbd_eco1/` |
 | `make frame-count-proof`, `make bench-variants` | the proof of `LAST_FRAME`'s count from any start value, and the release 1.1 bench against ten bad register files |
 | `make clock-report-eco1` ... `make compare-views-eco1` | each layout check of release 1.0 on the ECO's layout (target name with `-eco1`), and its views against release 1.0's |
 | `make signoff` | release 1.0's flow to GDS, its sign-off run, views and project checks (topk equivalence, mutant proof, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset), then release 1.1's ECO, sign-off run, proofs, bench variants and the same checks on its layout, each with its bad cases |
@@ -220,8 +257,8 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 
 | folder | contents |
 |---|---|
-| `doc/` | the interface specification, the design plan, the review table and the integration notes |
-| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder and the ECO scripts, and the frame-count proof |
+| `doc/` | the interface specification, the design plan, the review table, the integration notes and the layout pictures of both releases |
+| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing) and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
 | `tb/` | the self-checking testbench and its runs |
