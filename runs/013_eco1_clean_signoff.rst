@@ -199,6 +199,15 @@ failing as expected:
 17 figures of ``mbd_eco1`` that the run recorded are in
 ``runs/signoff.csv``.
 
+After ``make signoff``, ``signoff run signoff/mbd_eco1.toml --release`` on
+the same layout in the clone (at 825b5ab, its ``runs/signoff.csv`` holding the
+figures just recorded) read:
+
+::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS mbd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 CI on a fresh clone of commit 1cef51f (the scripts of the clean run, plus the
 layout picture) passed: 3 passed, 0 failed, the flow part in 691 s, about 12
 minutes in all, with the function checks of both configurations.

@@ -201,7 +201,11 @@ its bad cases passing. Release 1.1 uses a little of release 1.0's thin clock
 margins but takes none past its limit: insertion 346.6 of 350 ps (was
 345.5), skew 75.8 of 80 ps (was 75.6), clock slew 58.1 of 60 ps at TT (was
 58.0). Hold at FF (+3.1 ps) and setup at SS (+14.4 ps) are release 1.0's to
-0.02 ps. RELEASE_DECLARATION
+0.02 ps. Release 1.1 is declared on run 013: `signoff run
+signoff/mbd_eco1.toml --release` on that layout, in the clean clone at
+825b5ab after its `make signoff`, reads `SIGNOFF PASS mbd_eco1: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`, with the record compared
+(19 of 19 figures). Nothing stays open.
 
 Noticed and left alone:
 
