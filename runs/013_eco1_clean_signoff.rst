@@ -156,6 +156,41 @@ nets_rerouted 413 (goals: 418, 0 and 1,558), router violations 0, DRC 0,
 clock slew 58.1 ps at TT (release 1.0: 58.0), drop 1.18%, hold at FF +3.1 ps
 (release 1.0: +3.1, 0.02 ps better), setup at SS +14.4 ps (0.01 ps worse).
 
+The margins that the issue names, release 1.0 (run 011, and run 013 again)
+against release 1.1 (run 013):
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - limit
+     - release 1.0
+     - release 1.1
+   * - clk_core insertion at SS
+     - 350 ps
+     - 345.5 ps
+     - 346.6 ps
+   * - clk_core skew at SS
+     - 80 ps
+     - 75.6 ps
+     - 75.8 ps
+   * - hold at FF
+     - >= 0
+     - +3.108 ps
+     - +3.127 ps
+   * - setup at SS
+     - >= 0
+     - +14.424 ps
+     - +14.417 ps
+   * - clock slew at TT (sign-off ``clocks``)
+     - 60 ps
+     - 58.0 ps
+     - 58.1 ps
+   * - worst port hold at FF against the neighbours' edge
+     - >= 0
+     - +8.7 ps
+     - +8.9 ps
+
 Release 1.1's own steps and project checks on its layout, each bad case
 failing as expected:
 
