@@ -6,10 +6,10 @@ tree's build folder (which held run 011's build, as in run 012), which found
 why its incremental routing had not converged and fixed it, and then found
 and fixed three faults that sign-off showed on the first routed ECO. Second,
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone with the locked limits
-beside it (``../shared/lock`` of the clone), which built release 1.0 from an
-empty build folder and then release 1.1, ran both sign-off configurations,
-every project check and its bad cases, and built the views of both. All runs
-were at 8 threads.
+beside it (the locked set that ``signoff lock`` compares with), which built
+release 1.0 from an empty build folder and then release 1.1, ran both
+sign-off configurations, every project check and its bad cases, and built
+the views of both. All runs were at 8 threads.
 
 Why the routing stalled
 -----------------------
@@ -156,7 +156,7 @@ nets_rerouted 413 (goals: 418, 0 and 1,558), router violations 0, DRC 0,
 clock slew 58.1 ps at TT (release 1.0: 58.0), drop 1.18%, hold at FF +3.1 ps
 (release 1.0: +3.1, 0.02 ps better), setup at SS +14.4 ps (0.01 ps worse).
 
-The margins that the issue names, release 1.0 (run 011, and run 013 again)
+Release 1.0's thin margins, release 1.0 (run 011, and run 013 again)
 against release 1.1 (run 013):
 
 .. list-table::

@@ -220,7 +220,7 @@ Noticed and left alone:
   without the patches' coordinates; sign-off's `nets_rerouted` (413) is the
   figure of record, and the script counted the same 413.
 - The chain that takes the 33 new flops grows from 434 to 467.
-- The mutant proof's helper invariants fit only mutant 105, and the bench
+- The mutant proof's auxiliary invariants fit only mutant 105, and the bench
   checks the frame-spacing formula only for 65-beat frames.
 
 
