@@ -142,8 +142,9 @@ layout (the clone brought to commit a88275e, which empties the pending list
 and keeps the run's record; the database is the one that `make signoff` built
 at cdb24cf) reads `SIGNOFF PASS mbd: 28 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults`, with the record compared (19 of 19
-figures). Every figure in this README and in `doc/integration.rst` comes
-from that run. Signed off: every sign-off check and every project check
+figures). Every release 1.0 figure in this README and in
+`doc/integration.rst` comes from that run; run 013 gave them again, with
+the lock check passed this time. Signed off: every sign-off check and every project check
 listed under Targets and results. Nothing stays open; what was noticed and
 left is listed under Status. The views for integration are built by `make
 views` (and `make signoff`) from the final layout and are not committed;
