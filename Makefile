@@ -12,17 +12,26 @@ export MBD_WORK = $(WORK)
 export MBD_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export MBD_SYNTH_DONT_USE := $(MBD_DONT_USE) *_SL
 
+# The 1.1 GHz grade runs the same stages with its own configuration and inputs (see its targets below)
+FLOW_CONFIG ?= flow/config.mk
+GRADE_CONFIG_INPUTS ?=
+GRADE_SDC_INPUTS ?=
+FINAL_FROM ?= eco
+SIGNOFF_CONFIG ?= signoff/mbd.toml
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) MBD_DESIGN_JSON=$(DESIGN_JSON) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) MBD_DESIGN_JSON=$(DESIGN_JSON) \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(WORK)/logs REPORTS_DIR=$(WORK)/reports OBJECTS_DIR=$(WORK)/objects
 TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
 SETTINGS := $(NUM_CORES) $(MBD_SYNTH_DONT_USE) $(TOOLS)
 
 RTL = $(shell python3 flow/design_files.py $(DESIGN_JSON))
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/config.mk flow/design_files.py flow/synth_keep.tcl flow/synth_report.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL) flow/config.mk flow/design_files.py flow/synth_keep.tcl flow/synth_report.tcl \
+	$(GRADE_CONFIG_INPUTS)
 FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc $(wildcard constraints/*.sdc) flow/setup.tcl flow/floorplan.tcl \
-	flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/place_report.tcl
+	flow/pins.tcl flow/macros.tcl flow/macros_check.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
+	$(GRADE_CONFIG_INPUTS) $(GRADE_SDC_INPUTS)
+PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/place_report.tcl $(GRADE_CONFIG_INPUTS)
 
 .PHONY: synth floorplan place cts grt route eco final early check-floorplan check-floorplan-bad check-flow-guards
 
@@ -40,11 +49,13 @@ place: floorplan
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-place && cp $(RESULTS)/3_place.odb $(WORK)/placed.odb'
 
 CTS_INPUTS = flow/config_cts.mk flow/setup.tcl flow/flow.sdc $(wildcard constraints/*.sdc) flow/clock.tcl \
-	flow/clock_targets.tcl flow/clock_leaves.tcl flow/clock_sram.tcl flow/cts_repair.tcl flow/cell_shares.tcl
-GRT_INPUTS = flow/config_route.mk flow/setup.tcl flow/route_report.tcl flow/cell_shares.tcl
-ROUTE_INPUTS = flow/config_route.mk
+	flow/clock_targets.tcl flow/clock_leaves.tcl flow/clock_sram.tcl flow/cts_repair.tcl flow/cell_shares.tcl \
+	$(GRADE_CONFIG_INPUTS) $(GRADE_SDC_INPUTS)
+GRT_INPUTS = flow/config_route.mk flow/setup.tcl flow/route_report.tcl flow/cell_shares.tcl $(GRADE_CONFIG_INPUTS)
+ROUTE_INPUTS = flow/config_route.mk $(GRADE_CONFIG_INPUTS)
 ECO_INPUTS = flow/config_route.mk flow/setup.tcl flow/eco_extract.tcl flow/eco.tcl flow/flow.sdc $(wildcard constraints/*.sdc)
-FINAL_INPUTS = flow/config_route.mk flow/setup.tcl flow/final_setup.tcl flow/final_report.tcl flow/cell_shares.tcl
+FINAL_INPUTS = flow/config_route.mk flow/setup.tcl flow/final_setup.tcl flow/final_report.tcl flow/cell_shares.tcl \
+	$(GRADE_CONFIG_INPUTS)
 
 cts: place
 	@flow/stage.sh cts $(RESULTS)/4_cts.odb place "$(SETTINGS)" $(CTS_INPUTS) -- \
@@ -69,15 +80,15 @@ eco: route
 		test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 # Final database, extraction and report, then the GDS with the platform's layer map
-final: eco
-	@flow/stage.sh final $(RESULTS)/6_final.gds eco "$(SETTINGS)" $(FINAL_INPUTS) -- \
+final: $(FINAL_FROM)
+	@flow/stage.sh final $(RESULTS)/6_final.gds $(FINAL_FROM) "$(SETTINGS)" $(FINAL_INPUTS) -- \
 		sh -c '$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" do-finish && $(ORFS) do-gds'
 
 PLACED := $(WORK)/placed.odb
 CHECK := openroad -no_init -exit scripts/check_floorplan.tcl
 
 early: place
-	signoff run signoff/mbd.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
 check-floorplan: place
 	MBD_CHECK_DB=$(PLACED) $(CHECK)
@@ -111,18 +122,20 @@ ci:
 VIEWS_INPUTS = flow/views.tcl flow/views_setup.tcl flow/setup.tcl $(wildcard constraints/*.sdc) scripts/views \
 	scripts/clock_report scripts/clock_report.tcl flow/clock_targets.tcl
 
-# $(1): target suffix, $(2): work folder, $(3): stage that makes the final layout
+# $(1): target suffix, $(2): work folder, $(3): stage that makes the final layout, $(4): folder of the mode files,
+# $(5): folder of the view session scripts, $(6): clk_core's functional period in ps, $(7): the views' own inputs
 define layout_checks
 .PHONY: clock-report$(1) clock-report-bad$(1) hold-buffers$(1) hold-buffers-bad$(1) vt-share$(1) vt-share-bad$(1) \
 	check-final-floorplan$(1) scan-sim$(1) scan-sim-bad$(1) reset-sim$(1) reset-sim-bad$(1) port-timing$(1) \
 	port-timing-bad$(1) views$(1) views-bad$(1) model-check$(1) model-check-bad$(1)
 
 clock-report$(1): $(3)
-	scripts/clock_report --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --report $(2)/reports/clock_report.txt
+	scripts/clock_report --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --constraints $(4) \
+		--report $(2)/reports/clock_report.txt
 
 clock-report-bad$(1): $(3)
 	@if scripts/clock_report --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --patch tests/cases/late_clock_pin.tcl \
-		--report $(2)/reports/clock_report_bad.txt > $(2)/reports/clock_report_bad.log 2>&1; then \
+		--constraints $(4) --report $(2)/reports/clock_report_bad.txt > $(2)/reports/clock_report_bad.log 2>&1; then \
 		echo "clock-report-bad$(1): a late clock pin passed" >&2; exit 1; fi
 	@grep "MISS SS func clk_core: insertion" $(2)/reports/clock_report_bad.txt
 	@echo "clock-report-bad$(1): failed as expected"
@@ -171,19 +184,21 @@ scan-sim-bad$(1) reset-sim-bad$(1): $(3)
 
 # Port paths against the neighbours' clock insertion instead of our own mean arrival
 port-timing$(1): $(3)
-	scripts/port_timing --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --report $(2)/reports/port_timing.txt
+	scripts/port_timing --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --constraints $(4) \
+		--report $(2)/reports/port_timing.txt
 
 port-timing-bad$(1): $(3)
 	@if scripts/port_timing --db $(2)/results/6_final.odb --spef $(2)/results/6_final.spef --patch tests/cases/early_port_register.tcl \
-		--report $(2)/reports/port_timing_bad.txt > $(2)/reports/port_timing_bad.log 2>&1; then \
+		--constraints $(4) --report $(2)/reports/port_timing_bad.txt > $(2)/reports/port_timing_bad.log 2>&1; then \
 		echo "port-timing-bad$(1): an exp_data register on the clock pin passed" >&2; exit 1; fi
 	@grep "MISS SS clk_core output hold: .* at exp_data\[0\]," $(2)/reports/port_timing_bad.txt
 	@echo "port-timing-bad$(1): failed as expected"
 
 # Hand-off views of the final layout for chip integration, and their timing models held to the flat timing
 views$(1): $(3)
-	@MBD_WORK=$(2) flow/stage.sh views $(2)/views/mbd.lef final "$(SETTINGS)" $(VIEWS_INPUTS) -- \
-		scripts/views --results $(2)/results --out $(2)/views --work $(2)/reports/views
+	@MBD_WORK=$(2) flow/stage.sh views $(2)/views/mbd.lef final "$(SETTINGS) $(6)" $(VIEWS_INPUTS) $(7) -- \
+		scripts/views --results $(2)/results --out $(2)/views --work $(2)/reports/views --session $(5)/views.tcl \
+		--core-period $(6)
 
 # Each bad abstract must fail the views' checks with the message its case names
 views-bad$(1): views$(1)
@@ -191,6 +206,7 @@ views-bad$(1): views$(1)
 		name=$$$$(basename $$$$case .py); \
 		expect=$$$$(sed -n 's/^# expect: //p' $$$$case); \
 		if scripts/views --check --results $(2)/results --out $(2)/views --work $(2)/reports/views --patch $$$$case \
+			--session $(5)/views.tcl --core-period $(6) \
 			> $(2)/reports/$$$$name.log 2>&1; then echo "$$$$case: a bad abstract passed" >&2; exit 1; fi; \
 		grep -q "$$$$expect" $(2)/reports/$$$$name.log || \
 			{ echo "$$$$case: failed without $$$$expect, see $(2)/reports/$$$$name.log" >&2; exit 1; }; \
@@ -198,24 +214,29 @@ views-bad$(1): views$(1)
 	done
 
 model-check$(1): views$(1)
-	scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --report $(2)/reports/model_check.txt
+	scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --views-setup $(5)/views_setup.tcl \
+		--report $(2)/reports/model_check.txt
 
 # The check must reject a model whose setup arc on one descriptor input is 50 ps late, and an early model
 # that holds the late clock-to-output arcs
 model-check-bad$(1): views$(1)
 	@if scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --patch tests/cases/model_check_late_arc.py \
+		--views-setup $(5)/views_setup.tcl \
 		--report $(2)/reports/model_check_bad.txt > $(2)/reports/model_check_bad.log 2>&1; then \
 		echo "model-check-bad$(1): a late setup arc passed" >&2; exit 1; fi
 	@grep "MISS SS setup dsc_len" $(2)/reports/model_check_bad.txt
 	@if scripts/model_check --db $(2)/results/6_final.odb --views $(2)/views --patch tests/cases/model_check_early_as_late.py \
+		--views-setup $(5)/views_setup.tcl \
 		--report $(2)/reports/model_check_bad_early.txt > $(2)/reports/model_check_bad_early.log 2>&1; then \
 		echo "model-check-bad$(1): an early model with the late clock-to-output passed" >&2; exit 1; fi
 	@grep "MISS SS hold exp_valid" $(2)/reports/model_check_bad_early.txt
 	@echo "model-check-bad$(1): failed as expected"
 endef
 
-$(eval $(call layout_checks,,build/mbd,final))
-$(eval $(call layout_checks,-eco1,build/mbd_eco1,eco1-final))
+$(eval $(call layout_checks,,build/mbd,final,constraints,flow,1000,))
+$(eval $(call layout_checks,-eco1,build/mbd_eco1,eco1-final,constraints,flow,1000,))
+$(eval $(call layout_checks,-1100mhz,build/mbd_1100mhz,grade-final,constraints_1100mhz,flow_1100mhz,908,\
+	$(wildcard constraints_1100mhz/*.sdc) flow_1100mhz/views.tcl flow_1100mhz/views_setup.tcl))
 
 LAYOUT_CHECKS := port-timing port-timing-bad views views-bad model-check model-check-bad check-final-floorplan clock-report \
 	clock-report-bad hold-buffers hold-buffers-bad vt-share vt-share-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
@@ -374,3 +395,66 @@ frame-count-proof-bad: eco1-src
 		echo "frame-count-proof-bad: a saturating count passed" >&2; exit 1; fi
 	@grep "failed frame_end_counts" $(ECO1)/proof_bad.log
 	@echo "frame-count-proof-bad: failed as expected"
+
+
+# The 1.1 GHz grade: release 1.1's function, implemented again from synthesis with clk_core at 908 ps, in its
+# own work folder. Its stages are release 1.0's with the grade's configuration, and the final stage follows
+# detailed routing directly (plan section on the grade's run time).
+GRADE := build/mbd_1100mhz
+GRADE_SRC := $(GRADE)/src
+GRADE_MAKE := $(MAKE) --no-print-directory WORK=$(GRADE) DESIGN_JSON=$(GRADE_SRC)/design.json \
+	FLOW_CONFIG=flow_1100mhz/config.mk GRADE_CONFIG_INPUTS="flow_1100mhz/config.mk" \
+	GRADE_SDC_INPUTS="$(wildcard constraints_1100mhz/*.sdc)" FINAL_FROM=route SIGNOFF_CONFIG=signoff/mbd_1100mhz.toml
+
+.PHONY: grade-src grade-place grade-early grade-check-floorplan grade-cts grade-grt grade-route grade-final
+
+# Release 1.1's sources, patched as for the ECO, with the grade's clock in the design description. The copy is
+# made again only when a source is newer, since the grade's checks read it side by side in CI.
+GRADE_SOURCES := design.json $(shell find rtl model tb -type f) $(ECO1_PATCHES) eco/copy_design.py flow_1100mhz/design_json.py
+
+grade-src: $(GRADE_SRC)/design.json
+
+$(GRADE_SRC)/design.json: $(GRADE_SOURCES)
+	@$(MAKE) --no-print-directory eco1-src ECO1_SRC=$(GRADE_SRC) > /dev/null
+	@python3 eco/copy_design.py design.json $(GRADE_SRC) | python3 flow_1100mhz/design_json.py > $@.new
+	@mv $@.new $@
+	@echo "grade-src: $(GRADE_SRC) patched, clk_core at 908 ps"
+
+grade-place: grade-src
+	@$(GRADE_MAKE) place
+
+grade-early: grade-place
+	@$(GRADE_MAKE) early
+
+grade-check-floorplan: grade-place
+	@$(GRADE_MAKE) check-floorplan
+
+grade-cts grade-grt grade-route grade-final: grade-src
+	@$(GRADE_MAKE) $(subst grade-,,$@)
+
+# Sign-off of the grade alone, with release 1.0's floorplan for the pin comparison
+.PHONY: signoff-run-1100mhz signoff-1100mhz compare-views-1100mhz compare-views-1100mhz-bad
+signoff-run-1100mhz: grade-final floorplan
+	signoff run signoff/mbd_1100mhz.toml -j 8 $(SIGNOFF_ARGS)
+
+GRADE_SIGNOFF_STEPS := signoff-run-1100mhz $(addsuffix -1100mhz,$(LAYOUT_CHECKS))
+
+signoff-1100mhz: grade-final
+	@failed=""; \
+	for step in $(GRADE_SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1100mhz: failed:$$failed" >&2; exit 1; fi; \
+	echo "signoff-1100mhz: every step passed"
+
+# The grade's views against release 1.1's, once both are built: the abstract must be the same
+compare-views-1100mhz: views-eco1 views-1100mhz
+	scripts/compare_views $(ECO1)/views $(GRADE)/views $(GRADE)/reports/compare_views.txt
+
+compare-views-1100mhz-bad: views-eco1 views-1100mhz
+	@if scripts/compare_views $(ECO1)/views $(GRADE)/views $(GRADE)/reports/compare_views_bad.txt \
+		--patch tests/cases/compare_views_moved_pin.py > $(GRADE)/reports/compare_views_bad.log 2>&1; then \
+		echo "compare-views-1100mhz-bad: a moved pin passed" >&2; exit 1; fi
+	@grep "FAIL pin irq differs" $(GRADE)/reports/compare_views_bad.log
+	@echo "compare-views-1100mhz-bad: failed as expected"

@@ -4,8 +4,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Function checks of release 1.0 and of the patched release 1.1 copy, and the flow, share the machine:
-# 4 threads each for the function checks and 8 for the flow
+# The grade's sources first, since two of its jobs read them
+make --no-print-directory grade-src > build/ci/grade_src.log 2>&1 || { cat build/ci/grade_src.log; exit 1; }
+
+# Function checks of release 1.0, of the patched release 1.1 copy and of the 1.1 GHz grade, and the flows of
+# release 1.0 and of the grade, share the machine: 4 threads for each function check and 8 for each flow
 signoff run signoff/mbd.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function \
     > build/ci/function.log 2>&1 &
 function_job=$!
@@ -16,6 +19,16 @@ function_eco1_job=$!
 bash flow/ci_flow.sh > build/ci/flow.log 2>&1 &
 flow_job=$!
 
+# The 1.1 GHz grade: its bench at 908 ps, and its flow through placement beside release 1.0's
+{ signoff run signoff/mbd_1100mhz.toml --only lock,design,bench -j 4 --out build/signoff/ci-function-1100mhz; } \
+    > build/ci/function_1100mhz.log 2>&1 &
+function_1100mhz_job=$!
+{ start=$(date +%s) && make --no-print-directory grade-place && \
+    echo "flow_1100mhz: placement done in $(( $(date +%s) - start )) s" && \
+    make --no-print-directory grade-early && make --no-print-directory grade-check-floorplan && \
+    echo "flow_1100mhz: all steps done in $(( $(date +%s) - start )) s"; } > build/ci/flow_1100mhz.log 2>&1 &
+flow_1100mhz_job=$!
+
 passed=0
 failed=0
 wait $function_job
@@ -24,8 +37,12 @@ wait $function_eco1_job
 function_eco1_status=$?
 wait $flow_job
 flow_status=$?
+wait $function_1100mhz_job
+function_1100mhz_status=$?
+wait $flow_1100mhz_job
+flow_1100mhz_status=$?
 
-for step in function function_eco1 flow; do
+for step in function function_eco1 flow function_1100mhz flow_1100mhz; do
     status_name=${step}_status
     echo "== $step"
     tail -n 25 build/ci/$step.log

@@ -1,6 +1,6 @@
 # Clock arrival at every sink for one corner and mode, from the final layout and its parasitics.
 # Run by scripts/clock_report, which sets MBD_CLOCK_CORNER (SS, FF), MBD_CLOCK_MODE (func, shift),
-# MBD_CLOCK_DB, MBD_CLOCK_SPEF, MBD_CLOCK_OUT and optionally MBD_CHECK_PATCH
+# MBD_CLOCK_DB, MBD_CLOCK_SPEF, MBD_CLOCK_OUT, MBD_CONSTRAINTS (folder of the mode files) and optionally MBD_CHECK_PATCH
 source flow/setup.tcl
 
 set corner $::env(MBD_CLOCK_CORNER)
@@ -18,7 +18,7 @@ if {[info exists ::env(MBD_CHECK_PATCH)] && $::env(MBD_CHECK_PATCH) ne ""} {
 read_spef $::env(MBD_CLOCK_SPEF)
 
 set ::clock_tree_built 1
-source constraints/mbd_$mode.sdc
+source $::env(MBD_CONSTRAINTS)/mbd_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, as in shift mode, so the

@@ -1,6 +1,6 @@
 # One session of scripts/model_check at one corner: the flat final database, or the wrapper on mbd's views.
-# scripts/model_check sets MBD_CHECK_STEP (flat, wrapper), MBD_CHECK_CORNER, MBD_CHECK_WORK and the inputs.
-source flow/views_setup.tcl
+# scripts/model_check sets MBD_CHECK_STEP (flat, wrapper), MBD_CHECK_CORNER, MBD_CHECK_WORK, MBD_VIEWS_SETUP and the inputs.
+source $::env(MBD_VIEWS_SETUP)
 
 set corner $::env(MBD_CHECK_CORNER)
 set work $::env(MBD_CHECK_WORK)

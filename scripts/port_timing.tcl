@@ -1,6 +1,7 @@
 # Functional port paths of mbd at one corner, with the outside clock edge at the neighbours' insertion.
 # Run by scripts/port_timing, which sets MBD_PORT_CORNER (SS, FF), MBD_PORT_DB, MBD_PORT_SPEF, MBD_PORT_OUT,
-# MBD_PORT_OUTSIDE (ps at SS), MBD_PORT_SS_INSERTION (FF only) and optionally MBD_CHECK_PATCH
+# MBD_PORT_OUTSIDE (ps at SS), MBD_PORT_SS_INSERTION (FF only), MBD_CONSTRAINTS (folder of the mode files) and
+# optionally MBD_CHECK_PATCH
 source flow/setup.tcl
 
 set corner $::env(MBD_PORT_CORNER)
@@ -22,7 +23,7 @@ if {[info exists ::env(MBD_CHECK_PATCH)] && $::env(MBD_CHECK_PATCH) ne ""} {
 read_spef $::env(MBD_PORT_SPEF)
 
 set ::clock_tree_built 1
-source constraints/mbd_func.sdc
+source $::env(MBD_CONSTRAINTS)/mbd_func.sdc
 set_propagated_clock [all_clocks]
 
 set rows {}

@@ -1,5 +1,5 @@
 # Sign-off configuration of mbd, flat, one level
-include = ["signoff/mbd.limits.toml", "signoff/mbd_common.toml"]
+include = ["signoff/mbd.limits.toml", "signoff/mbd_modes.toml", "signoff/mbd_common.toml"]
 design = "design.json"
 patience = 4
 

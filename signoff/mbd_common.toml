@@ -1,13 +1,4 @@
-# Modes, memories, scan, allowances and crossings of mbd, shared by release 1.0 and its ECOs
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/mbd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mbd_shift.sdc"]
-
+# Memories, scan, allowances and crossings of mbd, shared by every release and grade
 # Own behavioural models of the kit's memories
 [[macro]]
 name = "fakeram_256x64"
@@ -17,13 +8,7 @@ model = ["model/sram/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["model/sram/fakeregfile_128x64.sv"]
 
-# Scan ports: 40% of the period in each mode, since the tester drives them from flops of its own
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
+# Scan ports in shift mode: 40% of the period, since the tester drives them from flops of its own
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

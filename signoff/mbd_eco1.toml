@@ -1,5 +1,5 @@
 # Sign-off configuration of mbd release 1.1: continuous capture, made as an ECO on the released layout
-include = ["signoff/mbd_eco1.limits.toml", "signoff/mbd_common.toml"]
+include = ["signoff/mbd_eco1.limits.toml", "signoff/mbd_modes.toml", "signoff/mbd_common.toml"]
 design = "$work/src/design.json"
 patience = 4
 

@@ -1,0 +1,97 @@
+# MBD at the 1.1 GHz speed grade: release 1.1's function, the same outline, pins, budgets and targets,
+# with clk_core at 908 ps (1.101 GHz) in the functional mode, a whole number of picoseconds in each half period
+kind = "block"
+kit = "asap7"
+# Size: a ceiling at twice the estimate of about 50,000 cells, because synthesis settings alone move
+# the count by half; the estimate itself is compared with the synthesized count in the README
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0               # on each rail
+
+[routing]
+top_layer = "M7"                # M8 and M9 carry power from the top
+top_supply_layer = "M9"
+
+# The specification's 1.0 GHz estimates scaled by the clock, since macro power is mostly per access
+[power]
+macro_mw.fakeram_256x64 = 5.5   # every instance is taken as active
+macro_mw.fakeregfile_128x64 = 3.3
+
+# Functional clocks: clk_core at 1.1 GHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.908
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_fab"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+# Scan shift clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_fab"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
+
+# West edge: occupancy rows from the abutting traffic manager
+[[timing.port]]
+name = "occ_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# South edge: descriptors from across the pipe
+[[timing.port]]
+name = "dsc_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+# East edge: export stream to the telemetry DMA
+[[timing.port]]
+name = "exp_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# North edge: AHB-Lite and the interrupt, on clk_fab
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+# Every port in every mode: a mid-size driver and a neighbor's input with its wire
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Throughput of the sustained workload, one row and one descriptor offered every cycle
+[[goal]]
+figure = "bench_ingest_rows_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_descriptors_per_kcycle"
+min = 1000
+
+# Outline fixed at RTL freeze: 250.614 x 156.600 um (1.6:1) at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 39245.0
+max = 39247.5
