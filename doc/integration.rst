@@ -157,6 +157,22 @@ outputs by up to 11.9 ps. The margin that is left, 8.7 ps on ``irq`` at FF,
 is what the chip may lose on these outputs to its own clock skew between an
 mbd instance and its neighbour.
 
+Capture window
+--------------
+
+The time that a full ring covers is set by ``DECIM`` (the MBD interface
+document, section Arming, sweeps and samples) and by the grade's
+``clk_core`` period.
+
+.. table:: Capture window of a full ring, with a row in every cycle
+
+   =======  ========  ===============  ================
+   grade    releases  clk_core period  window (us)
+   =======  ========  ===============  ================
+   1.0 GHz  1.0, 1.1  1,000 ps         1.02 to 65.5
+   1.1 GHz  1.2       908 ps           0.93 to 59.5
+   =======  ========  ===============  ================
+
 Resets
 ------
 

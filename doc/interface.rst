@@ -335,6 +335,12 @@ at the start of the window. A whole sweep that is not the trigger sweep is
 kept when the phase is 0, and every such sweep, kept or not, moves the phase
 to phase+1, or to 0 after ``DECIM``.
 
+The ring holds 128 samples of eight rows, 1,024 rows in all. With a row on
+the pins in every cycle a sweep takes 8 cycles, so a full ring spans
+128 x 8 x (``DECIM``\ +1) core cycles, which is 1,024 at ``DECIM`` 0 and
+65,536 at ``DECIM`` 63. Cycles without a row and broken sweeps make the span
+longer.
+
 The trigger. In the armed state, once started, the rising crossings that are
 eligible in a row at stage 4 go to a round-robin arbiter over the 16 lanes.
 Lane *i* of row *r* is queue 16\ *r*\ +\ *i*. The arbiter grants the first lane
