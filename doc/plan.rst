@@ -442,3 +442,156 @@ router can not reach (DRT-1231) has the nets of the cells within 1 um of it
 routed again; neither was needed in run 013. The
 frozen flow's final stage then makes the final database, its parasitics and
 the GDS.
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function implemented again from synthesis with
+``clk_core`` at 908 ps in the functional mode, a whole number of picoseconds
+in each half period. It keeps release 1.0's outline, pins and macros, the
+port budgets in picoseconds against neighbours that still build to 350 ps of
+insertion, and every other target. Releases 1.0 and 1.1 stay frozen, so the
+grade has files of its own beside theirs and its work folder is
+``build/mbd_1100mhz``.
+
+Constraints and flow
+~~~~~~~~~~~~~~~~~~~~
+
+The frozen common constraints file sources the frozen 1,000 ps clocks file
+from its own folder, so the grade has a constraint set of its own in
+``constraints_1100mhz/``. Its common file reads the grade's clocks and
+release 1.0's other files in place (test pins, drivers, the fabric ports,
+scan ports and crossings), whose budgets do not depend on the core period
+or follow it (scan at 40% of the period). Two files are the grade's own:
+
+* ``clocks.sdc`` is a copy of release 1.0's, since that file sets the period
+  inside itself. It differs in two lines, the title and ``set core_period
+  908`` in the functional and flow modes.
+* ``core_ports_flow.sdc`` gives the flow its own view of the ``clk_core``
+  ports, below. The functional and shift modes read release 1.0's port file.
+
+``flow_1100mhz/config.mk`` includes the frozen configuration and overrides two
+settings: ``MBD_SDC`` names the grade's flow constraints, and
+``ABC_CLOCK_PERIOD_IN_PS`` is 908 so that synthesis maps for the grade's
+period. The frozen view sessions read ``constraints/mbd_MODE.sdc`` by name,
+so the grade's views setup (``flow_1100mhz/views_setup.tcl``) sends those
+reads to the grade's mode files, and the project's clock report, port timing
+and model check take the folder of the mode files or the views setup as an
+argument. The views check fails on a hand-off SDC whose ``clk_core`` period
+is not the grade's.
+
+The grade runs the frozen stages up to detailed routing and then the frozen
+final stage. It leaves out release 1.0's ECO stage, which is a second
+detailed route of the whole layout (3,011 s in run 011). That stage repaired
+on the extracted layout and lifted early port registers, and the grade's
+first pass shows whether it needs either (see below).
+
+Port paths against the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the input budgets from the mean clock arrival at our own
+registers, 319.3 ps at SS in release 1.0's layout (run 011), while the
+neighbours launch from their own edge at 350 ps. At 1.0 GHz that difference
+was hidden by the margin: the worst input against the neighbours' edge was
++77.0 ps on ``dsc_queue[5]`` (run 011), which is about -15 ps at 908 ps
+while sign-off still passes it. The flow's constraints therefore add
+31 ps to every ``clk_core`` input budget (``core_ports_flow.sdc``). The figure
+is a constant, since the tree stage measures the mean on placement
+parasitics, about 16 ps later than the routed tree. The outputs keep their
+budgets because the neighbours capture after our mean, and the output hold
+margin against the neighbours' edge (58 ps) is release 1.0's.
+``scripts/port_timing`` times every port against the neighbours' edge on the
+final layout.
+
+Trial and budget
+~~~~~~~~~~~~~~~~
+
+The trial (run 014) synthesized and placed release 1.1's RTL with the frozen
+settings changed only in period. Synthesis mapped for 908 ps gave 46,876
+cells and 19,649.7 um\ :sup:`2` (51.2% of the frozen core, inside the floorplan's
+2% guard). Release 1.0's own placed netlist, timed at 908 ps, shows where
+the 92 ps fall (setup at SS, functional mode, ideal clocks, placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - below 0
+     - below -25
+     - below -50
+     - below -92
+     - worst (ps)
+   * - ``u_topk``, table and count-compare tree
+     - 1,996
+     - 1,555
+     - 682
+     - 0
+     - -90.0
+   * - ``u_sketch``, SRAM read to the sums
+     - 74
+     - 45
+     - 17
+     - 0
+     - -79.7
+   * - ``u_ring``, from ``u_ingest``
+     - 7
+     - 2
+     - 0
+     - 0
+     - -32.5
+   * - ``u_lanes``
+     - 1
+     - 0
+     - 0
+     - 0
+     - -8.4
+
+Three of these are clock gate enables of the topk table groups (-77.7 ps),
+which the ideal clocks hide: their check sits about 200 ps up the tree. The
+trial's own placement read -86.1 ps before the placement repair and -6.8 ps
+after it, with 14 endpoints below zero (11 in ``u_topk``) and 0.1% SLVT.
+No port path is below zero with ideal clocks.
+
+Each class therefore gets the same budget: every endpoint at +25 ps or more
+after the tree and at global route on estimated parasitics, since release
+1.0 lost 18 to 24 ps from the tree stage to the extracted layout (section
+on margins above), and at or above zero at sign-off. The table group clock
+gates carry the skew of their place in the tree, and the topk compare loses
+about 40 ps to skew on its worst path, so their budgets are taken from the
+tree stage's own report. The inputs carry the extra 31 ps above.
+
+Levers
+~~~~~~
+
+The levers were judged in the plan's order at placement and after the tree:
+
+1. SLVT. The flow's repair swaps threshold voltage before it sizes or
+   buffers (RSZ's VT swap), so SLVT goes where the slack report puts it. The
+   grade's first pass used 2.57% SLVT after the tree and 3.23% at global
+   route (release 1.0: 1.81% and 2.01%), against 25%.
+2. Synthesis and repair at 908 ps. ABC maps for 908 ps. The stage margins
+   stay at 25 ps of setup and 10 ps of hold until the first pass measures
+   its own loss from the tree to the extracted layout.
+3. Clock scheduling of the topk leaves and table group gates. Not used in the
+   first pass: after the tree the repair brought the table group gate
+   enables from -155 ps to the 25 ps margin (worst endpoint +24.7 ps).
+4. Port paths: the flow constraints above.
+5. RTL: none in this release so far.
+
+Hold at FF is repaired with the same 10 ps margin and the kit's shorter delay
+cells. The first pass placed 3,009 hold buffers (3.18% of the cell area)
+after the tree and 3,309 (3.48%) at global route, against release 1.0's 2,866
+and 3,106.
+
+Run time
+~~~~~~~~
+
+The grade's flow ran synthesis to global route in about 30 minutes at 8
+threads (synthesis 122 s, floorplan 137 s, placement 340 s, tree 714 s,
+global route 448 s). Release 1.0's layout took 7,213 s in run 011, half of it
+in its two full detailed routes, so the grade's one detailed route and final
+stage are planned at about an hour, and its sign-off run, views and checks at
+about an hour more. ``make signoff-1100mhz`` therefore fits about three
+hours, under the four planned, and ``make signoff`` (releases 1.0 and 1.1)
+keeps its own session.

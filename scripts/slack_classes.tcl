@@ -50,7 +50,8 @@ foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set slack [get_property $path slack]
-    set group [get_property [get_property $path endpoint_clock] full_name]
+    set clock [get_property $path endpoint_clock]
+    set group [expr {$clock eq "NULL" || $clock eq "" ? "unclocked" : [get_property $clock full_name]}]
     puts $out [join [list $slack [unit_of $start] [unit_of $end] "[kind_of $start]>[kind_of $end]" $group \
         [get_full_name $start] [get_full_name $end]] "\t"]
 }
