@@ -20,7 +20,7 @@
  
 --- a/tb/mbd_tb_runs.svh
 +++ b/tb/mbd_tb_runs.svh
-@@ -186,6 +186,107 @@
+@@ -187,6 +187,107 @@
      expect_read(REG_TRIG_INFO, {8'hFF, 1'b0, 7'(h.slot), 5'd0, 3'd3, 1'b0, 7'(trigger_queue)}, 32'hFFFF_FFFF,
                  "TRIG_INFO after the workload");
      expect_read(REG_IRQ_STATUS, 32'hF, 32'hFFFF_FFFF, "IRQ_STATUS after the workload");
@@ -87,8 +87,8 @@
 +
 +      // Header, trigger sample and the samples after it
 +      check_frame_shape(h);
-+      if (h.queue != trigger_queue || h.row != 3 || h.decim != decims[w] || h.post != posts[w] || h.mask != 8'hFF
-+          || h.valid < posts[w] + 1) begin
++      if (check_fails(h.queue != trigger_queue || h.row != 3 || h.decim != decims[w] || h.post != posts[w]
++                      || h.mask != 8'hFF || h.valid < posts[w] + 1)) begin
 +        fail($sformatf("%s: header queue %0d row %0d decim %0d post %0d valid %0d mask %h", what, h.queue, h.row,
 +                       h.decim, h.post, h.valid, h.mask));
 +        continue;
@@ -102,7 +102,7 @@
 +          check_sample(trigger_sample - j, inject_sweep_done - j, 8'hFF, what);
 +        end
 +      end
-+      if (frame_first_cycle - previous_end <= 128) begin
++      if (check_fails(frame_first_cycle - previous_end <= 128)) begin
 +        fail($sformatf("%s: frame %0d cycles after the previous one", what, frame_first_cycle - previous_end));
 +      end
 +      previous_end = frame_last_cycle;
@@ -112,7 +112,7 @@
 +      closing_cycle = row_cycle_store[closing_sweep * 8 + 7];
 +      counted = counted_descriptors(trigger_queue, inject_cycle + 4, closing_cycle + 3);
 +      dropped = (counted > 512) ? counted - 512 : 0;
-+      if (h.log_count != ((counted > 512) ? 512 : counted)) begin
++      if (check_fails(h.log_count != ((counted > 512) ? 512 : counted))) begin
 +        fail($sformatf("%s: log count %0d for %0d counted descriptors", what, h.log_count, counted));
 +      end
 +      expect_read(REG_LAST_FRAME, {16'(2 + w), 16'(dropped)}, 32'hFFFF_FFFF, {what, ": LAST_FRAME"});
@@ -128,16 +128,16 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -877,7 +978,7 @@
+@@ -878,7 +979,7 @@
      repeat (4) @(negedge clk_fab);
      bus_time = $realtime;
      bus_access(1'b0, REG_ID, 3'd2, 32'd0, data, error);
--    if (error || data != {16'h4D42, 8'd1, 8'(TOP_ENTRIES)}) begin
-+    if (error || data != ID_VALUE) begin
+-    if (check_fails(error || data != {16'h4D42, 8'd1, 8'(TOP_ENTRIES)})) begin
++    if (check_fails(error || data != ID_VALUE)) begin
        fail($sformatf("test mode, rst_core_n high: ID read gave error %0d and %h", error, data));
      end
      value = config_value(1 + below(63), 1 + below(127));
-@@ -1050,7 +1151,7 @@
+@@ -1051,7 +1152,7 @@
    // ------------------------------------------------------------------
  
    task automatic check_reset_values(string what);
@@ -146,7 +146,7 @@
      expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, " CTRL"});
      expect_read(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, {what, " CONFIG"});
      expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " STATUS"});
-@@ -1058,6 +1159,7 @@
+@@ -1059,6 +1160,7 @@
      expect_read(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_ENABLE"});
      expect_read(REG_TRIG_INFO, 32'h0, 32'hFFFF_FFFF, {what, " TRIG_INFO"});
      expect_read(REG_LOG_INFO, 32'h0, 32'hFFFF_FFFF, {what, " LOG_INFO"});
@@ -154,16 +154,16 @@
      for (int n = 0; n < 16; n++) begin
        expect_read(REG_MAP + 12'(4 * n), 32'h0, 32'hFFFF_FFFF, {what, " MAP"});
      end
-@@ -1130,7 +1232,7 @@
+@@ -1131,7 +1233,7 @@
      end
      for (int a = 0; a < 4096; a += 4) begin
        reg_read(12'(a), data);
 -      if ((a >= 'h20 && a < 'h100) || (a >= 'h140 && a < 'h200) || a >= 'h224) begin
 +      if ((a >= 'h24 && a < 'h100) || (a >= 'h140 && a < 'h200) || a >= 'h224) begin
-         if (data != 0) begin
+         if (check_fails(data != 0)) begin
            fail($sformatf("unmapped address %h reads %h", a, data));
          end
-@@ -1148,7 +1250,8 @@
+@@ -1149,7 +1251,8 @@
      end
      value = rnd();
      reg_write(REG_CONFIG, value);
@@ -173,7 +173,7 @@
      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_read(REG_IRQ_ENABLE, 32'hF, 32'hFFFF_FFFF, "IRQ_ENABLE read back");
      reg_write(REG_PROFILE_ENABLE, 32'hFFFF_FFFF);
-@@ -1157,7 +1260,9 @@
+@@ -1158,7 +1261,9 @@
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      reg_write(REG_TRIG_INFO, 32'hFFFF_FFFF);
      reg_write(REG_LOG_INFO, 32'hFFFF_FFFF);
@@ -184,7 +184,7 @@
      expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
      expect_read(REG_TRIG_INFO, 32'h0, 32'hFFFF_FFFF, "TRIG_INFO after a write");
  
-@@ -1207,6 +1312,24 @@
+@@ -1208,6 +1313,24 @@
      bus_access(1'b1, REG_CONFIG, 3'd2, 32'h0000_0302, data, error);
      expect_read(REG_CONFIG, 32'h0000_0302, 32'hFFFF_FFFF, "CONFIG after a write");
  
@@ -209,7 +209,7 @@
      // ARM and DISARM in every state
      configure_crossings();
      reg_write(REG_IRQ_ENABLE, 32'hF);
-@@ -1351,6 +1474,7 @@
+@@ -1352,6 +1475,7 @@
      expect_read(REG_LOG_INFO, {16'd1, 6'd0, 10'd512}, 32'hFFFF_FFFF, "LOG_INFO with one dropped descriptor");
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 4000);
@@ -217,7 +217,7 @@
      reg_write(REG_IRQ_STATUS, 32'hF);
  
      // Disarm around the grant edge and the freeze edge
-@@ -1358,6 +1482,9 @@
+@@ -1359,6 +1483,9 @@
  
      // Configuration writes while rows flow
      registers_live_config();
@@ -227,7 +227,7 @@
    endtask
  
    task automatic registers_disarm_race();
-@@ -1444,6 +1571,668 @@
+@@ -1445,6 +1572,670 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -283,7 +283,7 @@
 +    string place;
 +    check_frame_shape(h);
 +    place = armed_first ? "first armed" : "last clearing";
-+    if (h.valid != 1 + armed_first || h.queue != 16 * 2 + 4 || h.decim != 0 || h.post != 0) begin
++    if (check_fails(h.valid != 1 + armed_first || h.queue != 16 * 2 + 4 || h.decim != 0 || h.post != 0)) begin
 +      fail($sformatf("%s: first row 0 at stage 4 in the %s cycle, header valid %0d queue %0d decim %0d post %0d", what,
 +                     place, h.valid, h.queue, h.decim, h.post));
 +      return;
@@ -297,7 +297,7 @@
 +  task automatic expect_header(int decim, int post, string what);
 +    header_t h;
 +    check_frame_shape(h);
-+    if (h.decim != decim || h.post != post || h.queue != 16 * 2 + 4) begin
++    if (check_fails(h.decim != decim || h.post != post || h.queue != 16 * 2 + 4)) begin
 +      fail($sformatf("%s: header decim %0d post %0d queue %0d, expected decim %0d post %0d", what, h.decim, h.post,
 +                     h.queue, decim, post));
 +    end
@@ -461,13 +461,13 @@
 +      what = $sformatf("%s in %s", names[meet], landing_name(landing));
 +      $display("registers: %s aimed at %s, landed in %s", names[meet], landing_name(targets[attempt]),
 +               landing_name(landing));
-+      if (landing != targets[attempt]) begin
++      if (check_fails(landing != targets[attempt])) begin
 +        fail($sformatf("%s aimed at %s landed in %s", names[meet], landing_name(targets[attempt]),
 +                       landing_name(landing)));
 +      end else begin
 +        hits++;
 +      end
-+      if (frames_done != frames_before + 1) begin
++      if (check_fails(frames_done != frames_before + 1)) begin
 +        fail($sformatf("%s: the frame did not end", what));
 +      end
 +      if (boundary) begin
@@ -534,14 +534,14 @@
 +
 +        // Loaded at the edge that ends the last frozen cycle
 +        MEET_LAST_FRAME: begin
-+          if (data != {16'(landing == LAND_DONE ? frames_done : frames_done - 1), 16'd0}) begin
++          if (check_fails(data != {16'(landing == LAND_DONE ? frames_done : frames_done - 1), 16'd0})) begin
 +            fail($sformatf("%s: read %h with %0d frames ended", what, data, frames_done));
 +          end
 +        end
 +
 +        // State done lasts one cycle
 +        default: begin
-+          if (data[2:0] != 3'(landing == LAND_DONE ? S_DONE : S_CLEARING)) begin
++          if (check_fails(data[2:0] != 3'(landing == LAND_DONE ? S_DONE : S_CLEARING))) begin
 +            fail($sformatf("%s: state %0d", what, data[2:0]));
 +          end
 +        end
@@ -558,7 +558,7 @@
 +    pulse_core_reset(RESET_MIN_NS + 0.001 * below(3000));
 +    wait_core(12);
 +    frames_base = frames_done;
-+    if (frames_done != frames_before) begin
++    if (check_fails(frames_done != frames_before)) begin
 +      fail("the export went on through a core reset");
 +    end
 +    expect_read(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after a core reset with AUTO_ARM set");
@@ -589,7 +589,7 @@
 +    while (core_cycle < cycle) begin
 +      @(negedge clk_core);
 +    end
-+    if (core_cycle != cycle) begin
++    if (check_fails(core_cycle != cycle)) begin
 +      fail($sformatf("%s due in cycle %0d, reached in cycle %0d", what, cycle, core_cycle));
 +    end
 +  endtask
@@ -600,6 +600,7 @@
 +
 +  task automatic wait_done(output longint cycle);
 +    longint start;
++    directed_checks++;
 +    start = core_cycle;
 +    while (model.state != 3'(S_DONE)) begin
 +      @(negedge clk_core);
@@ -645,14 +646,14 @@
 +      handshakes[f] = frame_last_cycle;
 +
 +      check_frame_shape(h);
-+      if (h.valid != 1 || h.row != 0 || h.queue != 4 || h.mask != 8'h01 || h.log_count != 0) begin
++      if (check_fails(h.valid != 1 || h.row != 0 || h.queue != 4 || h.mask != 8'h01 || h.log_count != 0)) begin
 +        fail($sformatf("%s: header valid %0d row %0d queue %0d mask %h log %0d", what, h.valid, h.row, h.queue, h.mask,
 +                       h.log_count));
 +      end else begin
 +        check_sample(0, trigger_sweep, 8'h01, what);
 +      end
-+      if (last_frame.size() != 65 || handshakes[f] - handshakes[f - 1] != 138 + last_frame.size()
-+          || done_cycles[f] - done_cycles[f - 1] != 138 + last_frame.size()) begin
++      if (check_fails(last_frame.size() != 65 || handshakes[f] - handshakes[f - 1] != 138 + last_frame.size()
++                      || done_cycles[f] - done_cycles[f - 1] != 138 + last_frame.size())) begin
 +        fail($sformatf("%s: %0d beats, last handshakes %0d and done cycles %0d cycles apart", what, last_frame.size(),
 +                       handshakes[f] - handshakes[f - 1], done_cycles[f] - done_cycles[f - 1]));
 +      end
@@ -660,7 +661,7 @@
 +               done_cycles[f] - done_cycles[f - 1]);
 +      if (f == 1) begin
 +        reg_read(REG_LAST_FRAME, data);
-+        if (data != {16'(frames_done - frames_base), 16'd0} || core_cycle >= done_cycles[f] + 125) begin
++        if (check_fails(data != {16'(frames_done - frames_base), 16'd0} || core_cycle >= done_cycles[f] + 125)) begin
 +          fail($sformatf("%s: LAST_FRAME read %h, %0d cycles after the done cycle", what, data,
 +                         core_cycle - done_cycles[f]));
 +        end
@@ -670,7 +671,7 @@
 +    // Two frames ended since the last read, and the number shows both
 +    expect_read(REG_LAST_FRAME, {16'(frames_done - frames_base), 16'd0}, 32'hFFFF_FFFF,
 +                "LAST_FRAME two frames after the last read");
-+    if (data[31:16] + 16'd2 != 16'(frames_done - frames_base)) begin
++    if (check_fails(data[31:16] + 16'd2 != 16'(frames_done - frames_base))) begin
 +      fail($sformatf("frame number %0d read, %0d frames since the core reset", data[31:16], frames_done - frames_base));
 +    end
 +  endtask
@@ -759,14 +760,14 @@
 +        // An event wins over a clear at the same edge, and the read sees the load from the done cycle on
 +        set_again = done_cycle - 1 >= clear_cycle;
 +        new_number = read_cycle >= done_cycle;
-+        if (data != {new_number ? number : number - 16'd1, 16'd0}) begin
++        if (check_fails(data != {new_number ? number : number - 16'd1, 16'd0})) begin
 +          fail($sformatf("%s: LAST_FRAME read %h, frame %0d has ended", what, data, number));
 +        end
-+        if (model.irq_status[2] != set_again || dut_irq != set_again) begin
++        if (check_fails(model.irq_status[2] != set_again || dut_irq != set_again)) begin
 +          fail($sformatf("%s: export done %0d and irq %0d, expected %0d", what, model.irq_status[2], dut_irq, set_again));
 +        end
 +        expect_read(REG_IRQ_STATUS, {29'd0, set_again, 2'd0}, 32'h4, {what, ": IRQ_STATUS"});
-+        if (order == 0 && !set_again && !new_number) begin
++        if (check_fails(order == 0 && !set_again && !new_number)) begin
 +          fail($sformatf("%s: the frame was lost", what));
 +        end
 +        if (order == 0 && clear_cycle < done_cycle && done_cycle <= read_cycle) begin
@@ -785,7 +786,7 @@
 +    end
 +    $display("registers: handler, %0d done cycles between the clear and the read, %0d between the read and the clear, %0d interrupts lost",
 +             between[0], between[1], lost);
-+    if (between[0] == 0 || between[1] == 0 || lost == 0) begin
++    if (check_fails(between[0] == 0 || between[1] == 0 || lost == 0)) begin
 +      fail("the done cycle never fell between the handler's two accesses");
 +    end
 +    reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -846,6 +847,7 @@
 +          aimed_access(1'b1, first_addr, first_data, targets[aim], landing, done_cycle, data);
 +          landed_write(second_addr, second_data, second_cycle);
 +        end
++        directed_checks++;
 +        if (landing == targets[aim]) begin
 +          hits++;
 +        end else if (!(aim == 1 && landing == LAND_LAST_FROZEN)) begin
@@ -878,7 +880,7 @@
 +        send_sweep(2, 16'h0010, number);
 +        send_sweep(-1, 16'd0, number);
 +        wait_core(400);
-+        if (frames_done - frames_before != int'(frame_follows)) begin
++        if (check_fails(frames_done - frames_before != int'(frame_follows))) begin
 +          fail($sformatf("%s: %0d frames after both writes, expected %0d", what, frames_done - frames_before,
 +                         frame_follows));
 +        end
@@ -896,11 +898,11 @@
    // Sketch and table
    // ------------------------------------------------------------------
  
-@@ -1720,6 +2509,7 @@
+@@ -1721,6 +2512,7 @@
      end
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 8000);
 +    expect_read(REG_LAST_FRAME, {16'(frames_done), 16'hFFFF}, 32'hFFFF_FFFF, "LAST_FRAME after the saturated window");
-     if (last_frame[last_frame.size() - 1][63:46] != 18'h3FFFF || last_frame[last_frame.size() - 512][63:46] > 18'd512) begin
+     if (check_fails(last_frame[last_frame.size() - 1][63:46] != 18'h3FFFF
+                     || last_frame[last_frame.size() - 512][63:46] > 18'd512)) begin
        fail("log offsets do not run from the trigger and saturate at 262,143");
-     end

@@ -181,6 +181,8 @@ module mbd_tb;
   bit check_fab = 1'b0;
   int mismatches = 0;
   int errors = 0;
+  longint model_checks = 0;
+  longint directed_checks = 0;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -204,6 +206,8 @@ module mbd_tb;
 
   task automatic finish_bench();
     $display("FIGURE cycles %0d", core_cycle);
+    $display("FIGURE checks %0d", model_checks + directed_checks);
+    $display("FIGURE directed_checks %0d", directed_checks);
     if (mismatches == 0 && errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -238,30 +242,43 @@ module mbd_tb;
     finish_bench();
   endtask
 
+  // Checks are counted, comparisons against the model apart from directed checks
+  function automatic bit differs(bit condition);
+    model_checks++;
+    return condition;
+  endfunction
+
+  function automatic bit check_fails(bit condition);
+    directed_checks++;
+    return condition;
+  endfunction
+
   always @(negedge clk_core) begin
     if (check_core) begin
-      if (dut_exp_valid !== model_exp_valid) begin
+      if (differs(dut_exp_valid !== model_exp_valid)) begin
         note_mismatch("exp_valid", core_cycle, 64'(dut_exp_valid), 64'(model_exp_valid));
-      end else if (model_exp_valid && dut_exp_last !== model_exp_last) begin
-        note_mismatch("exp_last", core_cycle, 64'(dut_exp_last), 64'(model_exp_last));
-      end else if (model_exp_valid && dut_exp_data !== model_exp_data) begin
-        note_mismatch("exp_data", core_cycle, dut_exp_data, model_exp_data);
+      end else if (model_exp_valid) begin
+        if (differs(dut_exp_last !== model_exp_last)) begin
+          note_mismatch("exp_last", core_cycle, 64'(dut_exp_last), 64'(model_exp_last));
+        end else if (differs(dut_exp_data !== model_exp_data)) begin
+          note_mismatch("exp_data", core_cycle, dut_exp_data, model_exp_data);
+        end
       end
     end
   end
 
   always @(negedge clk_fab) begin
     if (check_fab) begin
-      if (dut_hreadyout !== model_hreadyout) begin
+      if (differs(dut_hreadyout !== model_hreadyout)) begin
         note_mismatch("ahb_hreadyout", fab_cycle, 64'(dut_hreadyout), 64'(model_hreadyout));
       end
-      if (dut_hresp !== model_hresp) begin
+      if (differs(dut_hresp !== model_hresp)) begin
         note_mismatch("ahb_hresp", fab_cycle, 64'(dut_hresp), 64'(model_hresp));
       end
-      if (dut_hrdata !== model_hrdata) begin
+      if (differs(dut_hrdata !== model_hrdata)) begin
         note_mismatch("ahb_hrdata", fab_cycle, 64'(dut_hrdata), 64'(model_hrdata));
       end
-      if (dut_irq !== model_irq) begin
+      if (differs(dut_irq !== model_irq)) begin
         note_mismatch("irq", fab_cycle, 64'(dut_irq), 64'(model_irq));
       end
     end
@@ -572,7 +589,7 @@ module mbd_tb;
   task automatic expect_read(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
     logic [31:0] data;
     reg_read(addr, data);
-    if ((data & mask) !== (expected & mask)) begin
+    if (check_fails((data & mask) !== (expected & mask))) begin
       fail($sformatf("%s: read %h at %h, expected %h under mask %h", what, data, addr, expected, mask));
     end
   endtask
@@ -585,6 +602,7 @@ module mbd_tb;
 
   task automatic wait_state(int wanted, int limit_reads);
     int state;
+    directed_checks++;
     for (int k = 0; k < limit_reads; k++) begin
       read_state(state);
       if (state == wanted) begin
@@ -596,6 +614,7 @@ module mbd_tb;
 
   task automatic wait_frames(int count, longint limit_cycles);
     longint start;
+    directed_checks++;
     start = core_cycle;
     while (frames_done < count) begin
       @(negedge clk_core);
@@ -699,16 +718,16 @@ module mbd_tb;
 
   task automatic check_frame_shape(output header_t h);
     int expected;
-    if (last_frame.size() == 0) begin
+    if (check_fails(last_frame.size() == 0)) begin
       fail("no frame");
       return;
     end
     h = decode_header(last_frame[0]);
     expected = 1 + 32 * h.valid + TOP_ENTRIES + h.log_count;
-    if (last_frame.size() != expected) begin
+    if (check_fails(last_frame.size() != expected)) begin
       fail($sformatf("frame of %0d beats, header gives %0d", last_frame.size(), expected));
     end
-    if (h.top != TOP_ENTRIES || h.valid < 1 || h.valid > 128 || h.log_count > 512) begin
+    if (check_fails(h.top != TOP_ENTRIES || h.valid < 1 || h.valid > 128 || h.log_count > 512)) begin
       fail($sformatf("header fields out of range: valid %0d log %0d top %0d", h.valid, h.log_count, h.top));
     end
   endtask
@@ -718,7 +737,7 @@ module mbd_tb;
     logic [255:0] expected;
     for (int r = 0; r < 8; r++) begin
       expected = mask[r] ? row_store[sweep * 8 + r] : 256'd0;
-      if (frame_row(k, r) !== expected) begin
+      if (check_fails(frame_row(k, r) !== expected)) begin
         fail($sformatf("%s: sample %0d row %0d differs from sweep %0d", what, k, r, sweep));
         return;
       end
@@ -787,8 +806,8 @@ module mbd_tb;
     idle_core(4);
     wait_frames(frames_before + 1, 40000);
     check_frame_shape(h);
-    if (h.valid != kept.size() || h.row != trigger_row || h.queue != 16 * trigger_row + lane || h.mask != 8'hFF
-        || h.decim != decim || h.post != post) begin
+    if (check_fails(h.valid != kept.size() || h.row != trigger_row || h.queue != 16 * trigger_row + lane
+                    || h.mask != 8'hFF || h.decim != decim || h.post != post)) begin
       fail($sformatf("window decim %0d post %0d trigger %0d/%0d: header queue %0d row %0d valid %0d (%0d) mask %h",
                      decim, post, trigger_index, trigger_row, h.queue, h.row, h.valid, kept.size(), h.mask));
       return;
@@ -796,7 +815,7 @@ module mbd_tb;
     for (int k = 0; k < kept.size(); k++) begin
       check_sample(k, first + kept[k], 8'hFF, $sformatf("decim %0d post %0d trigger sweep %0d", decim, post, trigger_index));
     end
-    if (frame_row(kept.size() - 1 - post, trigger_row) !== inject_data) begin
+    if (check_fails(frame_row(kept.size() - 1 - post, trigger_row) !== inject_data)) begin
       fail("the trigger sample does not hold the row that crossed");
     end
 
@@ -857,7 +876,7 @@ module mbd_tb;
         foreach (allowed[k]) begin
           found = found | (beat[63:32] == allowed[k]);
         end
-        if (!found) begin
+        if (check_fails(!found)) begin
           fail($sformatf("%s: table entry %0d holds hash %h that no descriptor carried", what, e, beat[63:32]));
         end
       end

@@ -120,25 +120,26 @@
 
     // Header and samples
     check_frame_shape(h);
-    if (h.queue != trigger_queue || h.row != 3 || h.valid != 128 || h.decim != 0 || h.post != 127
-        || h.log_count != 512 || h.mask != 8'hFF) begin
+    if (check_fails(h.queue != trigger_queue || h.row != 3 || h.valid != 128 || h.decim != 0 || h.post != 127
+                    || h.log_count != 512 || h.mask != 8'hFF)) begin
       fail($sformatf("workload header: queue %0d row %0d valid %0d log %0d mask %h", h.queue, h.row, h.valid,
                      h.log_count, h.mask));
     end
-    if (TOP_ENTRIES == 32 && last_frame.size() != 4641) begin
+    if (check_fails(TOP_ENTRIES == 32 && last_frame.size() != 4641)) begin
       fail($sformatf("full frame has %0d beats, not 4641", last_frame.size()));
     end
     for (int k = 0; k < 128; k++) begin
       check_sample(k, inject_sweep_done + k, 8'hFF, "workload");
     end
-    if (frame_row(0, 3) !== inject_data) begin
+    if (check_fails(frame_row(0, 3) !== inject_data)) begin
       fail("the trigger sample does not hold the trigger row");
     end
 
     // Counted descriptors are those on the pins from cycle c+4 to f+3
     closing_cycle = row_cycle_store[(inject_sweep_done + 127) * 8 + 7];
     first_counted = inject_cycle + 4;
-    if (!dsc_seen_hash.exists(first_counted - 1) || dsc_seen_queue[first_counted - 1] != trigger_queue) begin
+    if (check_fails(!dsc_seen_hash.exists(first_counted - 1)
+                    || dsc_seen_queue[first_counted - 1] != trigger_queue)) begin
       fail("no descriptor of the trigger queue in cycle c+3");
     end
     table_base = 1 + 32 * 128;
@@ -152,7 +153,7 @@
         if (counted < 512) begin
           beat = last_frame[table_base + TOP_ENTRIES + counted];
           expected_beat = {18'(c - first_counted), dsc_seen_len[c], dsc_seen_hash[c]};
-          if (beat !== expected_beat) begin
+          if (check_fails(beat !== expected_beat)) begin
             fail($sformatf("log entry %0d is %h, the descriptor of cycle %0d gives %h", counted, beat, c,
                            expected_beat));
           end
@@ -169,15 +170,15 @@
       beat = last_frame[table_base + e];
       if (beat != 0) begin
         valid_entries++;
-        if (!expected_sum.exists(beat[63:32])) begin
+        if (check_fails(!expected_sum.exists(beat[63:32]))) begin
           fail($sformatf("table entry %0d has an unknown hash %h", e, beat[63:32]));
-        end else if (longint'(beat[31:0]) != expected_sum[beat[63:32]]) begin
+        end else if (check_fails(longint'(beat[31:0]) != expected_sum[beat[63:32]])) begin
           fail($sformatf("table entry %0d counts %0d for hash %h, %0d were sent", e, beat[31:0], beat[63:32],
                          expected_sum[beat[63:32]]));
         end
       end
     end
-    if (valid_entries != expected_sum.num()) begin
+    if (check_fails(valid_entries != expected_sum.num())) begin
       fail($sformatf("%0d table entries for %0d counted flows", valid_entries, expected_sum.num()));
     end
 
@@ -315,7 +316,7 @@
         for (int n = 1; n <= 32 * h.valid; n++) begin
           beat = last_frame[n];
           for (int i = 0; i < 4; i++) begin
-            if (beat[16 * i +: 16] == GARBAGE || beat[16 * i +: 16] == (GARBAGE | 16'h8000)) begin
+            if (check_fails(beat[16 * i +: 16] == GARBAGE || beat[16 * i +: 16] == (GARBAGE | 16'h8000))) begin
               fail($sformatf("frame after an arm at row phase %0d carries content from before the arm", phase));
               break;
             end
@@ -324,7 +325,7 @@
       end
     end
     $display("arm_phase: %0d windows, first armed row phases covered %b", windows, phases);
-    if (phases != 8'hFF) begin
+    if (check_fails(phases != 8'hFF)) begin
       fail("not every row phase was reached at the arm");
     end
     stop_rows();
@@ -359,7 +360,7 @@
 
   task automatic check_trigger_sample(int k, logic [255:0] rows [8], logic [7:0] mask, string what);
     for (int r = 0; r < 8; r++) begin
-      if (frame_row(k, r) !== (mask[r] ? rows[r] : 256'd0)) begin
+      if (check_fails(frame_row(k, r) !== (mask[r] ? rows[r] : 256'd0))) begin
         fail($sformatf("%s: trigger sample row %0d is wrong (mask %h)", what, r, mask));
         return;
       end
@@ -367,7 +368,7 @@
   endtask
 
   task automatic broken_header(header_t h, int row, int mask, int valid, string what);
-    if (h.row != row || h.mask != mask || h.valid != valid) begin
+    if (check_fails(h.row != row || h.mask != mask || h.valid != valid)) begin
       fail($sformatf("%s: header row %0d mask %h valid %0d, expected row %0d mask %h valid %0d", what, h.row, h.mask,
                      h.valid, row, mask, valid));
     end
@@ -567,12 +568,12 @@
       while (frames_done == frames_before && core_cycle - start < 2000) begin
         @(negedge clk_core);
       end
-      if (frames_done == frames_before) begin
+      if (check_fails(frames_done == frames_before)) begin
         fail($sformatf("queue %0d crossed with its hysteresis bit clear and did not trigger", 16 * r + lane));
         reg_write(REG_CTRL, 32'h2);
       end else begin
         check_frame_shape(h);
-        if (h.row != r || h.queue != 16 * r + lane) begin
+        if (check_fails(h.row != r || h.queue != 16 * r + lane)) begin
           fail($sformatf("only queue %0d could cross, the header gives queue %0d", 16 * r + lane, h.queue));
         end
       end
@@ -642,7 +643,7 @@
       probe = rnd();
       reg_write(REG_IRQ_ENABLE, probe);
       reg_read(REG_IRQ_ENABLE, rdata);
-      if (which == RESET_AHB && rdata != (probe & 32'hF)) begin
+      if (check_fails(which == RESET_AHB && rdata != (probe & 32'hF))) begin
         fail($sformatf("write and read in the first cycles after the AHB reset: read %h after writing %h", rdata, probe));
       end
       if (!rst_core_n) begin
@@ -741,7 +742,7 @@
     idle_core(4);
     wait_frames(frames_before + 1, 4000);
     check_frame_shape(h);
-    if (h.row != 6) begin
+    if (check_fails(h.row != 6)) begin
       fail($sformatf("rows at the core reset release: trigger row %0d, expected 6", h.row));
     end
     configure_crossings();
@@ -857,7 +858,7 @@
       pulse_core_reset(RESET_MIN_NS + 0.001 * below(3000));
       wait_core(40);
       read_state(state);
-      if (state != S_IDLE) begin
+      if (check_fails(state != S_IDLE)) begin
         fail($sformatf("an ARM was repeated after a core reset with the request toggle at %0d", 1 - parity));
       end
     end
@@ -877,7 +878,7 @@
     repeat (4) @(negedge clk_fab);
     bus_time = $realtime;
     bus_access(1'b0, REG_ID, 3'd2, 32'd0, data, error);
-    if (error || data != {16'h4D42, 8'd1, 8'(TOP_ENTRIES)}) begin
+    if (check_fails(error || data != {16'h4D42, 8'd1, 8'(TOP_ENTRIES)})) begin
       fail($sformatf("test mode, rst_core_n high: ID read gave error %0d and %h", error, data));
     end
     value = config_value(1 + below(63), 1 + below(127));
@@ -889,7 +890,7 @@
     repeat (4) @(negedge clk_fab);
     bus_time = $realtime;
     bus_access(1'b0, REG_ID, 3'd2, 32'd0, data, error);
-    if (!error) begin
+    if (check_fails(!error)) begin
       fail("test mode, rst_core_n low: a read was not answered with ERROR");
     end
     #(RESET_MIN_NS);
@@ -1071,7 +1072,7 @@
     int state;
     reg_write(REG_CTRL, value);
     read_state(state);
-    if (state != expected) begin
+    if (check_fails(state != expected)) begin
       fail($sformatf("CTRL %h %s: state %0d, expected %0d", value, what, state, expected));
     end
   endtask
@@ -1101,8 +1102,8 @@
         end
         @(negedge clk_core);
         dsc_valid = 1'b0;
-        if (model.request_r2 == model.request_d
-            || !(bit_index == 2 ? model.done_pending : model.dsc_s_valid && model.dropped == 0)) begin
+        if (check_fails(model.request_r2 == model.request_d
+                        || !(bit_index == 2 ? model.done_pending : model.dsc_s_valid && model.dropped == 0))) begin
           fail($sformatf("the IRQ_STATUS clear did not land at the edge that sets bit %0d", bit_index));
         end
       end
@@ -1131,7 +1132,7 @@
     for (int a = 0; a < 4096; a += 4) begin
       reg_read(12'(a), data);
       if ((a >= 'h20 && a < 'h100) || (a >= 'h140 && a < 'h200) || a >= 'h224) begin
-        if (data != 0) begin
+        if (check_fails(data != 0)) begin
           fail($sformatf("unmapped address %h reads %h", a, data));
         end
       end
@@ -1169,11 +1170,11 @@
           continue;
         end
         bus_access(1'b1, REG_CONFIG + 12'(low), 3'(size), 32'hFFFF_FFFF, data, error);
-        if (!error) begin
+        if (check_fails(!error)) begin
           fail($sformatf("write of size %0d at offset %0d was not answered with ERROR", size, low));
         end
         bus_access(1'b0, REG_CONFIG + 12'(low), 3'(size), 32'h0, data, error);
-        if (!error || data != 0) begin
+        if (check_fails(!error || data != 0)) begin
           fail($sformatf("read of size %0d at offset %0d: error %0d data %h", size, low, error, data));
         end
         bus_access(1'b1, REG_CTRL + 12'(low), 3'(size), 32'h1, data, error);
@@ -1181,7 +1182,7 @@
     end
     expect_read(REG_CONFIG, 32'h0000_0A05, 32'hFFFF_FFFF, "CONFIG after non-word writes");
     read_state(state);
-    if (state != S_IDLE) begin
+    if (check_fails(state != S_IDLE)) begin
       fail("a non-word write to CTRL armed the block");
     end
 
@@ -1243,7 +1244,7 @@
     expect_read(REG_TRIG_INFO, {8'hFF, 1'b0, 7'd0, 5'd0, 3'd2, 1'b0, 7'd35}, 32'hFFFF_FFFF, "TRIG_INFO");
     control_in_state(32'h3, S_IDLE, "in post-trigger");
     wait_core(100);
-    if (frames_done != frames_before) begin
+    if (check_fails(frames_done != frames_before)) begin
       fail("a frame was sent after a disarm");
     end
     expect_read(REG_TRIG_INFO, {8'hFF, 1'b0, 7'd0, 5'd0, 3'd2, 1'b0, 7'd35}, 32'hFFFF_FFFF, "TRIG_INFO after a disarm");
@@ -1279,7 +1280,7 @@
     repeat (2 * 3) send_sweep(-1, 16'd0, number);
     wait_frames(frames_before + 1, 4000);
     check_frame_shape(h);
-    if (h.decim != 1 || h.post != 2) begin
+    if (check_fails(h.decim != 1 || h.post != 2)) begin
       fail($sformatf("header decim %0d post %0d, the arm copied 1 and 2", h.decim, h.post));
     end
     send_sweep(-1, 16'd0, number);
@@ -1408,7 +1409,7 @@
       end
     end
     $display("registers: %0d disarms landed on a grant edge, %0d on a freeze edge", grant_hits, freeze_hits);
-    if (grant_hits == 0 || freeze_hits == 0) begin
+    if (check_fails(grant_hits == 0 || freeze_hits == 0)) begin
       fail("no disarm met a grant or no disarm met a freeze");
     end
   endtask
@@ -1541,7 +1542,7 @@
         seen[k] = seen[k] | (beat[63:32] == flows[TOP_ENTRIES + k]);
       end
     end
-    if (seen[0] || seen[1] || seen[2] || !seen[3]) begin
+    if (check_fails(seen[0] || seen[1] || seen[2] || !seen[3])) begin
       fail($sformatf("four misses one cycle apart: only the last should hold the entry, seen %b%b%b%b", seen[3],
                      seen[2], seen[1], seen[0]));
     end
@@ -1669,13 +1670,13 @@
           beat = last_frame[1 + 32 * h.valid + e];
           if (beat[63:32] == targets[k]) begin
             found = 1'b1;
-            if (longint'(beat[31:0]) != total) begin
+            if (check_fails(longint'(beat[31:0]) != total)) begin
               fail($sformatf("flow %h alone in sketch row %0d word half %0d: table count %h, %h were sent", targets[k],
                              target_row[k], sketch_index(targets[k], target_row[k]) % 2, beat[31:0], total));
             end
           end
         end
-        if (!found) begin
+        if (check_fails(!found)) begin
           fail($sformatf("flow %h alone in sketch row %0d is not in the table", targets[k], target_row[k]));
         end
       end
@@ -1715,12 +1716,13 @@
     wait_core(100);
     dsc_on = 1'b0;
     reg_read(REG_LOG_INFO, data);
-    if (data != {16'hFFFF, 6'd0, 10'd512}) begin
+    if (check_fails(data != {16'hFFFF, 6'd0, 10'd512})) begin
       fail($sformatf("LOG_INFO %h after more than 66,047 counted descriptors", data));
     end
     send_sweep(-1, 16'd0, number);
     wait_frames(frames_before + 1, 8000);
-    if (last_frame[last_frame.size() - 1][63:46] != 18'h3FFFF || last_frame[last_frame.size() - 512][63:46] > 18'd512) begin
+    if (check_fails(last_frame[last_frame.size() - 1][63:46] != 18'h3FFFF
+                    || last_frame[last_frame.size() - 512][63:46] > 18'd512)) begin
       fail("log offsets do not run from the trigger and saturate at 262,143");
     end
   endtask
