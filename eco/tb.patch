@@ -227,7 +227,7 @@
    endtask
  
    task automatic registers_disarm_race();
-@@ -1445,6 +1572,670 @@
+@@ -1451,6 +1578,677 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -337,11 +337,18 @@
 +    endcase
 +  endfunction
 +
-+  // A transfer that lands at the end of the running frame. Taken at fab edge
-+  // a, its toggle changes at a+1 and, with a 1 ns core clock, it lands 4 core
-+  // cycles after the first core falling edge after a. The last beat is held
-+  // and its handshake released so that the done cycle falls where the target
-+  // needs it. The model then tells in which cycle the request landed.
++  // The cycle that releases the held last beat must still be ahead
++  task automatic check_release(longint release_cycle, string what);
++    if (check_fails(release_cycle < core_cycle)) begin
++      fail_stop($sformatf("%s: the last beat is due for release in cycle %0d, already in cycle %0d", what,
++                          release_cycle, core_cycle));
++    end
++  endtask
++
++  // A transfer that lands at the end of the running frame, in the cycle that
++  // performed_in() gives. The last beat is held and its handshake released so
++  // that the done cycle falls where the target needs it. The model then tells
++  // in which cycle the request landed.
 +  task automatic aimed_access(logic write, logic [11:0] addr, logic [31:0] wdata, int target, output int landing,
 +                              output longint done_cycle, output logic [31:0] rdata);
 +    logic error;
@@ -360,15 +367,15 @@
 +      end
 +      begin
 +        @(negedge clk_fab);
-+        @(posedge clk_fab);
-+        @(negedge clk_core);
-+        perform_cycle = core_cycle + 4;
++        perform_cycle = performed_in(now_ps());
 +        case (target)
 +          LAND_FROZEN: release_cycle = perform_cycle + 1;
 +          LAND_LAST_FROZEN: release_cycle = perform_cycle - 1;
 +          LAND_DONE: release_cycle = perform_cycle - 2;
 +          default: release_cycle = perform_cycle - 3;
 +        endcase
++        @(negedge clk_core);
++        check_release(release_cycle, "aimed request");
 +        forever begin
 +          if (core_cycle == release_cycle) begin
 +            exp_ready = 1'b1;
@@ -679,7 +686,7 @@
 +  // The export done handler, both orders of its two accesses, with the next
 +  // done cycle swept across them. The last beat is held and released so that
 +  // the done cycle falls offset cycles after the cycle in which the first
-+  // access is due to land.
++  // access is performed.
 +  task automatic handler_access(bit clear_first, int offset, output longint clear_cycle, output longint read_cycle,
 +                                output longint done_cycle, output logic [31:0] frame_read);
 +    logic [31:0] data;
@@ -704,10 +711,10 @@
 +      end
 +      begin
 +        @(negedge clk_fab);
-+        @(posedge clk_fab);
++        release_cycle = performed_in(now_ps()) - 2 + offset;
 +        @(negedge clk_core);
++        check_release(release_cycle, "handler");
 +        start = core_cycle;
-+        release_cycle = core_cycle + 2 + offset;
 +        while ((landed < 2 || done_cycle < 0) && core_cycle < start + 200) begin
 +          if (core_cycle == release_cycle) begin
 +            exp_ready = 1'b1;
@@ -898,7 +905,7 @@
    // Sketch and table
    // ------------------------------------------------------------------
  
-@@ -1721,6 +2512,7 @@
+@@ -1727,6 +2525,7 @@
      end
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 8000);

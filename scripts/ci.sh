@@ -19,8 +19,14 @@ function_eco1_job=$!
 bash flow/ci_flow.sh > build/ci/flow.log 2>&1 &
 flow_job=$!
 
-# The 1.1 GHz grade: its bench at 908 ps, and its flow through placement beside release 1.0's
-{ signoff run signoff/mbd_1100mhz.toml --only lock,design,bench -j 4 --out build/signoff/ci-function-1100mhz; } \
+# The 1.1 GHz grade: its bench at 908 ps with sign-off's seeds and eight more for each run, and its flow
+# through placement beside release 1.0's
+{ signoff run signoff/mbd_1100mhz.toml --only lock,design,bench -j 4 --out build/signoff/ci-function-1100mhz && \
+    scripts/bench_seeds --design build/mbd_1100mhz/src/design.json --bench build/signoff/ci-function-1100mhz/bench/obj/bench \
+        --seeds 101-108 --jobs 4 --logs build/ci/bench_seeds && \
+    if scripts/bench_seeds --design tests/cases/bench_seeds_unserved_period.json \
+        --bench build/signoff/ci-function-1100mhz/bench/obj/bench --seeds 101 --jobs 4 --logs build/ci/bench_seeds_bad; \
+    then echo "bench_seeds: a period the bench can't serve passed"; false; else echo "bench_seeds: failed as expected"; fi; } \
     > build/ci/function_1100mhz.log 2>&1 &
 function_1100mhz_job=$!
 { start=$(date +%s) && make --no-print-directory grade-place && \

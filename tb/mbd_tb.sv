@@ -35,8 +35,11 @@ module mbd_tb;
   string test_name;
   int unsigned seed;
   real core_period;
-  real fab_period = 2.5;
-  real fab_offset;
+  longint core_half_ps;
+  longint fab_half_ps = 1250;
+  longint fab_offset_ps;
+  longint edge_step_ps;
+  longint edge_gap_ps;
 
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
@@ -143,6 +146,41 @@ module mbd_tb;
     .ahb_hresp     (model_hresp),
     .irq           (model_irq)
   );
+
+  // ------------------------------------------------------------------
+  // Clock placement
+  // ------------------------------------------------------------------
+
+  // $realtime goes through a variable, since Verilator truncates it to whole
+  // nanoseconds when it is scaled in the same expression
+  function automatic longint now_ps();
+    realtime now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function automatic realtime ps_to_ns(longint value);
+    return value / 1000.0;
+  endfunction
+
+  function automatic longint gcd(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // A short wait after a clk_fab edge that still keeps off the clk_core edges:
+  // 10 ps where the gap allows it, else whole steps of the edge lattice
+  function automatic longint after_fab_edge_ps();
+    if (edge_gap_ps > 10) begin
+      return 10;
+    end
+    return edge_step_ps * ((10 + edge_step_ps - 1) / edge_step_ps);
+  endfunction
 
   // ------------------------------------------------------------------
   // Random numbers, one stream for each process
@@ -493,13 +531,7 @@ module mbd_tb;
 
   // Direct drive starts at a falling edge of clk_core
   function automatic bit at_core_negedge();
-    real now_ns;
-    longint now_ps;
-    longint period_ps;
-    now_ns = $realtime;
-    now_ps = longint'(now_ns * 1000.0);
-    period_ps = longint'(core_period * 1000.0);
-    return now_ps % period_ps == 0;
+    return now_ps() % (2 * core_half_ps) == 0;
   endfunction
 
   task automatic drive_row(int r, logic [255:0] data);
@@ -549,6 +581,22 @@ module mbd_tb;
   // ------------------------------------------------------------------
 
   realtime bus_time = -1.0;
+
+  // Core cycle in which a transfer whose address phase starts at the given
+  // clk_fab falling edge is performed. It is taken at the next fab rising edge
+  // a and its toggle changes at a+1, three fab half periods on. R1 takes the
+  // toggle at the first clk_core rise after that, R2 one cycle later, and the
+  // request is performed in the cycle that this second rise starts. Rise m of
+  // clk_core comes at 2m-1 half periods, and core_cycle reads m from then on.
+  function automatic longint performed_in(longint address_ps);
+    longint toggle_ps;
+    toggle_ps = address_ps + 3 * fab_half_ps;
+    return (toggle_ps + core_half_ps) / (2 * core_half_ps) + 2;
+  endfunction
+
+  function automatic longint fab_fall_after(longint time_ps);
+    return fab_offset_ps + 2 * fab_half_ps * ((time_ps - fab_offset_ps) / (2 * fab_half_ps) + 1);
+  endfunction
 
   task automatic bus_access(input logic write, input logic [11:0] addr, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata, output logic error);
@@ -893,8 +941,60 @@ module mbd_tb;
   // Main
   // ------------------------------------------------------------------
 
-  initial begin
+  // Both clocks toggle on whole picosecond half periods, clk_core from 0 and
+  // clk_fab from its offset, so every clk_fab edge lies the offset plus a
+  // multiple of the step gcd(core half, fab half) from every clk_core edge.
+  // An offset away from the multiples of that step keeps the two clocks'
+  // edges apart for the whole run. An odd core half period that 5 does not
+  // divide leaves a step of 1 ps, so the nearest even half period is used.
+  task automatic place_clocks();
+    real stated_half;
+    real margin;
+    longint first;
+    longint last;
+    longint per_step;
     int frac;
+    stated_half = core_period * 500.0;
+    core_half_ps = longint'(stated_half);
+    if (gcd(core_half_ps, fab_half_ps) == 1) begin
+      core_half_ps = (stated_half >= real'(core_half_ps)) ? core_half_ps + 1 : core_half_ps - 1;
+    end
+    if (core_half_ps < 1 || 2 * core_half_ps > 1.01 * 1000.0 * core_period
+        || 2 * core_half_ps < 0.99 * 1000.0 * core_period) begin
+      // The clocks never start, so the run ends here with the finish
+      fail_stop($sformatf("clk_core at %.4f ns can't be served in whole picosecond half periods", core_period));
+      wait (1'b0);
+    end
+    edge_step_ps = gcd(core_half_ps, fab_half_ps);
+
+    // 30 ps from the clk_core edges, or a quarter of the step when that is shorter
+    margin = (edge_step_ps / 4.0 < 30.0) ? edge_step_ps / 4.0 : 30.0;
+    first = longint'($ceil(margin));
+    last = longint'($ceil(edge_step_ps - margin));
+    per_step = last - first;
+    frac = below(int'(core_half_ps / edge_step_ps * per_step));
+    fab_offset_ps = frac / per_step * edge_step_ps + first + frac % per_step;
+    fab_offset_ps += core_half_ps * below(int'((2 * fab_half_ps + core_half_ps - 1) / core_half_ps));
+    edge_gap_ps = fab_offset_ps % edge_step_ps;
+    if (edge_step_ps - edge_gap_ps < edge_gap_ps) begin
+      edge_gap_ps = edge_step_ps - edge_gap_ps;
+    end
+  endtask
+
+  // Edges where the arithmetic puts them: clk_core falls at multiples of its
+  // period, and the last clk_fab rise was fab_cycle periods after the first
+  task automatic check_clock_edges();
+    longint rise_ps;
+    if (check_fails(now_ps() != 2 * core_half_ps * core_cycle)) begin
+      fail($sformatf("clk_core falls at %0d ps in cycle %0d", now_ps(), core_cycle));
+    end
+    rise_ps = fab_offset_ps + fab_half_ps + 2 * fab_half_ps * (fab_cycle - 1);
+    if (check_fails(now_ps() < rise_ps || now_ps() >= rise_ps + 2 * fab_half_ps)) begin
+      fail($sformatf("clk_fab cycle %0d at %0d ps", fab_cycle, now_ps()));
+    end
+  endtask
+
+  initial begin
     real limit_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -913,22 +1013,18 @@ module mbd_tb;
     dsc_random = xorshift(row_random ^ 32'h3333_3333);
     ready_random = xorshift(dsc_random ^ 32'h5555_5555);
 
-    // The first rising edge of clk_fab is placed so that no edge of one
-    // clock meets an edge of the other, where inputs change or are sampled.
-    frac = below(380);
-    fab_offset = (frac < 190) ? 0.030 + 0.001 * frac : 0.280 + 0.001 * (frac - 190);
-    fab_offset = fab_offset + 0.5 * below(5);
-    $display("run %s seed %0d, clk_core %.3f ns, clk_fab %.3f ns from %.3f ns", test_name, seed, core_period,
-             fab_period, fab_offset);
+    place_clocks();
+    $display("run %s seed %0d, clk_core %.3f ns in %0d ps halves, clk_fab %.3f ns from %0d ps, edge gap %0d ps",
+             test_name, seed, core_period, core_half_ps, ps_to_ns(2 * fab_half_ps), fab_offset_ps, edge_gap_ps);
 
     fork
       forever begin
-        #(core_period / 2.0) clk_core = !clk_core;
+        #(ps_to_ns(core_half_ps)) clk_core = !clk_core;
       end
       begin
-        #(fab_offset);
+        #(ps_to_ns(fab_offset_ps));
         forever begin
-          #(fab_period / 2.0) clk_fab = !clk_fab;
+          #(ps_to_ns(fab_half_ps)) clk_fab = !clk_fab;
         end
       end
     join_none
@@ -943,6 +1039,7 @@ module mbd_tb;
     join_none
 
     power_on_reset();
+    check_clock_edges();
     run_test(test_name);
     wait_core(20);
     finish_bench();

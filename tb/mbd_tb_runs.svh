@@ -939,7 +939,7 @@
             @(negedge clk_fab);
             @(posedge clk_fab);
             // Just after the edge, where the pin would race the fab registers
-            #(0.010);
+            #(ps_to_ns(after_fab_edge_ps()));
             repeat (delay) @(negedge clk_core);
             ahb_hresetn = 1'b0;
             #(RESET_MIN_NS);
@@ -1365,6 +1365,7 @@
     logic [31:0] data;
     logic error;
     longint number;
+    longint landing;
     int grant_hits;
     int freeze_hits;
     grant_hits = 0;
@@ -1374,14 +1375,19 @@
         arm(0, 0);
         wait_state(S_ARMED, 200);
         @(negedge clk_core);
+
+        // The disarm's address phase starts at the first fab falling edge after
+        // 8 core cycles. The rows are held back by as many cycles as it lands
+        // after cycle 15 from here, so that offset 8 lands it with row 3 at
+        // stage 4 (the grant edge) and offset 4 with row 7 there (the freeze).
+        landing = performed_in(fab_fall_after(now_ps() + 16 * core_half_ps)) - core_cycle;
         fork
           begin
-            // The disarm lands about 2 fab cycles plus 3 core cycles after its address phase
             repeat (8) @(negedge clk_core);
             bus_access(1'b1, REG_CTRL, 3'd2, 32'h2, data, error);
           end
           begin
-            repeat (offset) @(negedge clk_core);
+            repeat (offset + landing - 15) @(negedge clk_core);
             send_sweep(freeze ? 6 : 3, 16'h0040, number);
           end
           begin
