@@ -354,3 +354,90 @@ counter and table writes of the frame) and the frame count at its wrap.
      - The interface requires 0 in the bits that the map does not list.
      - Bench ``test=registers``: read-back of ``CONFIG`` with every bit
        written.
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+G1 to G5 are the faults found in the grade's first plan, before any of its
+work. Also found sound then: the crossing bound stays at 1,000 ps, which two
+``clk_core`` edges after the toggle (1,816 ps) still cover; the port registers
+sat within 22.1 ps of their mean in run 011, inside the 45 ps that sign-off's
+clocks check allows at 908 ps; setup into the SRAMs falls from +207.1 to
+about +116 ps, so the skew limit still sets the upper end of the SRAM lead
+window; the drop scales to about 1.30% with the macro power at 1.1 times;
+and the floorplan's area guard allows 17.5% more synthesized cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - high
+     - At 0.909 ns the bench rounded the 454.5 ps half period to 455 ps while
+       its edge test took the time modulo 909 ps, so rows and descriptors
+       went out every other cycle and four runs failed on correct RTL. At
+       0.908 and 0.900 ns requests aimed at the done cycle landed a cycle
+       late, since they were timed for the 1 ns grid, and the ``clk_fab``
+       offset kept the two clocks' edges apart only on that grid.
+     - Both clocks run on whole-picosecond half periods, and the edge test
+       and the cycle in which a transfer lands are computed from them. The
+       ``clk_fab`` offset stays off the common step of the two clocks'
+       edges, and the disarm sweep aims its disarm at the grant and freeze
+       edges. The bench is then locked before any RTL change for the grade.
+     - Run 015: at 1.0 ns both releases pass every run, each run makes at
+       least as many checks as before, coverage, mutants and the ten bench
+       variants are unchanged; at 908 ps every run passes with sign-off's
+       seeds (``signoff/mbd_1100mhz.toml`` in CI) and with seeds 101 to 108
+       (``scripts/bench_seeds`` in CI).
+   * - G2
+     - high
+     - The worst port setup against the neighbours' 350 ps edge was +77.0 ps
+       on ``dsc_queue[5]`` (run 011), about -15 ps at 908 ps, while sign-off
+       and the flow count from our mean arrival about 31 ps earlier and would
+       pass it.
+     - The grade's flow constraints add the 31 ps to every ``clk_core``
+       input budget (plan, section on the grade's port paths). Placing the
+       descriptor registers at the south pins or clocking them later is
+       kept in hand.
+     - ``scripts/port_timing`` on the grade's final layout, every port at or
+       above zero at SS and FF (run 016).
+   * - G3
+     - high
+     - The frozen common constraints file sources the frozen 1,000 ps clocks
+       file from its own folder, the frozen views setup reads the frozen
+       mode files by name, and a copied scan file would give 40% of 908 ps
+       against the shared configuration's 0.4 ns.
+     - The grade has its own constraint set (``constraints_1100mhz/``), flow
+       configuration and views setup (``flow_1100mhz/``), the project's
+       checks take the mode files as an argument, and
+       ``signoff/mbd_1100mhz.toml`` gives the scan budgets as 40% of the
+       period.
+     - CI's early sign-off of the grade (its sdc check, 21 of 21 items on
+       run 016's placement); ``scripts/views`` fails on a hand-off SDC whose
+       ``clk_core`` period is not the grade's (``views-bad`` with
+       ``tests/cases/views_sdc_period.py``).
+   * - G4
+     - medium
+     - Release 1.0's layout took 7,213 s (run 011) and release 1.1's ECO about
+       930 s, so a third full layout in one ``make signoff`` does not fit a
+       six-hour session, and two detailed routes side by side need about
+       25 GB each.
+     - ``make signoff`` keeps releases 1.0 and 1.1, and ``make
+       signoff-1100mhz`` builds and signs off the grade alone, with release
+       1.0's floorplan for the pin comparison. The grade leaves out release
+       1.0's second full detailed route. CI runs the grade's placement
+       beside release 1.0's.
+     - The wall time of each step in run 016, and CI's time.
+   * - G5
+     - medium
+     - The capture window is fixed in cycles (1,024 to 65,536), so at 908 ps
+       it spans 0.93 to 59.5 us, not the 1 to about 65 us given for 1.0 GHz.
+     - The specification states the window in cycles, and the integration
+       notes give it in microseconds for each grade.
+     - Bench ``test=decimation`` at ``DECIM`` 63 (unchanged), at 908 ps in
+       the grade's sign-off.
