@@ -298,4 +298,35 @@ Release 1.2 (1.1 GHz grade)
 
 Release 1.2 is in progress. It implements release 1.1's function again from
 synthesis with ``clk_core`` at 908 ps, held to release 1.0's outline and
-pins. No run of it is recorded yet.
+pins, with its own constraint set (``constraints_1100mhz/``), flow
+configuration and views setup (``flow_1100mhz/``) and sign-off
+configuration (``signoff/mbd_1100mhz.toml``).
+
+What changed so far:
+
+* The testbench runs at any ``clk_core`` period (run 015). Both clocks
+  toggle on whole-picosecond half periods, and the edge test and the aiming
+  of requests at core cycles follow the actual periods. At 1.0 ns both
+  releases pass with at least as many checks per run as before, and
+  coverage, mutants and the bench variants are unchanged.
+* The flow times the ``clk_core`` inputs from the neighbours' 350 ps edge,
+  31 ps after our flop mean, and repairs slew with 25% in hand.
+
+The trial (run 014) placed the function at 908 ps with the frozen settings
+changed only in period and read -6.8 ps after the placement repair. The
+first full pass (run 016) reached GDS with no RTL change: setup +12.9 ps at
+SS, hold +2.7 ps at FF, 3.23% SLVT and 3.48% hold buffers. It missed signal
+slew on 13 pins at FF (328.6 ps), the clock report's insertion (350.4 ps)
+and skew (84.1 ps), and the run record. Those misses are in
+``signoff/pending`` with their causes.
+
+Noticed and left alone so far:
+
+* At 908 ps a ``clk_fab`` edge can come 1 ps from a ``clk_core`` edge in the
+  bench. That holds in zero-delay simulation, but no gate-level simulation
+  with delays was run at that period.
+* With more seeds the ``arm_phase`` run sometimes misses one of the eight
+  row phases within its windows (about 1 seed in 1,000 at 1.0 ns as well),
+  which predates the bench change.
+* The random run has no directed check of its own and relies on the model
+  comparison.

@@ -168,3 +168,34 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,856.9 (1.0), 6,892.3 (1.1)
      - 013_eco1_clean_signoff.rst
+   * - 014
+     - release 1.1 at 908 ps, frozen settings but the period
+     - placement (trial); release 1.0's placement timed at 908 ps
+     - -6.8 (-90.0 on release 1.0's placement)
+     - -0.031
+     - -17.1
+     - not run
+     - not run
+     -
+     - 014_grade_trial.rst
+   * - 015
+     - releases 1.0 and 1.1, bench only
+     - bench at any ``clk_core`` period; 908 ps passes every run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 015_bench_any_period.rst
+   * - 016
+     - release 1.1 at 908 ps (1.1 GHz grade)
+     - GDS, sign-off and every project check; electrical, record and the
+       clock report miss
+     - +12.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 6,936.2
+     - 016_grade_first_pass.rst
