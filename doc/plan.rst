@@ -484,7 +484,10 @@ The grade runs the frozen stages up to detailed routing and then the frozen
 final stage. It leaves out release 1.0's ECO stage, which is a second
 detailed route of the whole layout (3,011 s in run 011). That stage repaired
 on the extracted layout and lifted early port registers, and the grade's
-first pass shows whether it needs either (see below).
+first pass was to show whether it needs either. Run 016 met setup without it
+and its port registers arrived at 310.0 ps or later, but it missed signal
+slew on 13 pins at FF, which that stage would have repaired. So the grade's
+slew repair keeps 25% in hand instead of 15%.
 
 Port paths against the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,6 +581,14 @@ The levers were judged in the plan's order at placement and after the tree:
    enables from -155 ps to the 25 ps margin (worst endpoint +24.7 ps).
 4. Port paths: the flow constraints above.
 5. RTL: none in this release so far.
+
+The first full pass (run 016) confirmed the budget without levers 3 and 5.
+Sign-off read +12.9 ps of setup at SS on the table group 3 clock gate's
+enable, so the flow lost 11.8 ps from the tree stage to the extracted
+layout, inside the 25 ps margin, and every input met the neighbours' edge
+(+40.5 ps on ``dsc_len[13]``). The clock report missed insertion by 0.4 ps
+and skew by 4.1 ps, at a gated leaf of the same table group, so the table
+group clock gates are where lever 3 goes next.
 
 Hold at FF is repaired with the same 10 ps margin and the kit's shorter delay
 cells. The first pass placed 3,009 hold buffers (3.18% of the cell area)
