@@ -133,7 +133,26 @@ Project checks
    * - hold buffers, SLVT
      - 3.48% of the cell area, 3.23% of the cells; bad cases fail
    * - scan shift, reset
-     - 17 of 17 chains; reset simulation passes; bad cases fail
+     - 17 of 17 chains; reset simulation passes; the four scan and two reset
+       bad cases fail with their texts
+   * - views against release 1.1's
+     - ``scripts/compare_views`` against the working tree's release 1.1
+       views (``build/mbd_eco1/views``): the same abstract, 510 pins; the
+       arcs move by up to -193.4 ps at SS (the ``scan_out[15]`` transition)
+       and -64.4 ps at FF, as a new implementation's do; the moved-pin bad
+       case fails
+
+Run time and CI
+---------------
+
+The flow took about 83 minutes (above), the sign-off run 19 minutes at
+``-j 8`` and the project checks 23 minutes on the copy, so the grade's whole
+``make signoff-1100mhz`` takes a little over two hours, inside the four
+planned. CI with the grade's bench, its extra seeds and its placement beside
+release 1.0's ran from a fresh clone at commit 6650df4 (``.ci/run``, empty
+home) in 13 min 52 s: 5 of 5 steps passed, release 1.0's flow steps in
+831 s and the grade's in 790 s. The grade's detailed route was running on
+the same machine at the time, so CI alone is likely faster.
 
 Causes and what follows
 -----------------------
