@@ -311,14 +311,19 @@ SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad mutant-proof mutant-proof
 	signoff-run-eco1 frame-count-proof frame-count-proof-bad bench-variants bench-variants-bad \
 	$(addsuffix -eco1,$(LAYOUT_CHECKS)) compare-views-eco1 compare-views-eco1-bad
 
-signoff: final
+# Each step runs to its end, and the target fails if any step failed. $(1): target, $(2): steps
+define run_steps
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(2); do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed" >&2; exit 1; fi; \
+	echo "$(1): every step passed"
+endef
+
+signoff: final
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # Release 1.1: continuous capture, made as an ECO on the released layout. The frozen design stays as it is;
 # the patches in eco/ apply to a copy of its sources, which every release 1.1 step reads.
@@ -440,13 +445,7 @@ signoff-run-1100mhz: grade-final floorplan
 GRADE_SIGNOFF_STEPS := signoff-run-1100mhz $(addsuffix -1100mhz,$(LAYOUT_CHECKS))
 
 signoff-1100mhz: grade-final
-	@failed=""; \
-	for step in $(GRADE_SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff-1100mhz: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff-1100mhz: every step passed"
+	$(call run_steps,signoff-1100mhz,$(GRADE_SIGNOFF_STEPS))
 
 # The grade's views against release 1.1's, once both are built: the abstract must be the same
 compare-views-1100mhz: views-eco1 views-1100mhz
