@@ -405,7 +405,8 @@ and the floorplan's area guard allows 17.5% more synthesized cell area.
        descriptor registers at the south pins or clocking them later is
        kept in hand.
      - ``scripts/port_timing`` on the grade's final layout, every port at or
-       above zero at SS and FF (run 016).
+       above zero at SS and FF (runs 016 and 017; worst input +29.5 ps at SS
+       in run 017).
    * - G3
      - high
      - The frozen common constraints file sources the frozen 1,000 ps clocks
@@ -432,7 +433,10 @@ and the floorplan's area guard allows 17.5% more synthesized cell area.
        1.0's floorplan for the pin comparison. The grade leaves out release
        1.0's second full detailed route. CI runs the grade's placement
        beside release 1.0's.
-     - The wall time of each step in run 016, and CI's time.
+     - The wall time of each step in runs 016 and 017 (``make
+       signoff-1100mhz`` from an empty build folder in 129 minutes), and
+       CI's time (13 min 52 s and 17 min 13 s from fresh clones, beside the
+       grade's detailed route).
    * - G5
      - medium
      - The capture window is fixed in cycles (1,024 to 65,536), so at 908 ps

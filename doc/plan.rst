@@ -588,7 +588,14 @@ enable, so the flow lost 11.8 ps from the tree stage to the extracted
 layout, inside the 25 ps margin, and every input met the neighbours' edge
 (+40.5 ps on ``dsc_len[13]``). The clock report missed insertion by 0.4 ps
 and skew by 4.1 ps, at a gated leaf of the same table group, so the table
-group clock gates are where lever 3 goes next.
+group clock gates are where lever 3 goes next. The clean pass (run 017),
+with the slew margin below, met the clock targets (344.5 and 72.8 ps) but
+lost 20.9 ps of setup from the tree stage (+3.4 ps at sign-off) and missed
+hold at FF by 4.4 ps on one scan hop into a lifted leaf of table group 3,
+which lost 14.4 ps from global route to the extracted layout against the
+10 ps hold margin. So the grade needs a hold margin derived from that loss
+or a hold repair on the extracted layout, and its setup margin after the
+tree is used up to within a few picoseconds.
 
 Hold at FF is repaired with the same 10 ps margin and the kit's shorter delay
 cells. The first pass placed 3,009 hold buffers (3.18% of the cell area)
@@ -603,6 +610,7 @@ threads (synthesis 122 s, floorplan 137 s, placement 340 s, tree 714 s,
 global route 448 s). Release 1.0's layout took 7,213 s in run 011, half of it
 in its two full detailed routes, so the grade's one detailed route and final
 stage are planned at about an hour, and its sign-off run, views and checks at
-about an hour more. ``make signoff-1100mhz`` therefore fits about three
-hours, under the four planned, and ``make signoff`` (releases 1.0 and 1.1)
-keeps its own session.
+about an hour more. Run 017 measured it: ``make signoff-1100mhz`` from an
+empty build folder took 129 minutes, 86 of them in the flow (52 in detailed
+routing), under the four hours planned. ``make signoff`` (releases 1.0 and
+1.1) keeps its own session.

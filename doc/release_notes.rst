@@ -317,8 +317,11 @@ changed only in period and read -6.8 ps after the placement repair. The
 first full pass (run 016) reached GDS with no RTL change: setup +12.9 ps at
 SS, hold +2.7 ps at FF, 3.23% SLVT and 3.48% hold buffers. It missed signal
 slew on 13 pins at FF (328.6 ps), the clock report's insertion (350.4 ps)
-and skew (84.1 ps), and the run record. Those misses are in
-``signoff/pending`` with their causes.
+and skew (84.1 ps), and the run record. The clean pass (run 017), from an
+empty build folder at one commit with the slew repaired at 25% in hand, met
+all of those and every project check, with setup +3.4 ps, and missed hold
+at FF by 4.4 ps on one scan hop. That miss is in ``signoff/pending`` with
+its cause.
 
 Noticed and left alone so far:
 

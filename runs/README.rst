@@ -199,3 +199,14 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,936.2
      - 016_grade_first_pass.rst
+   * - 017
+     - release 1.1 at 908 ps (1.1 GHz grade)
+     - clean ``make signoff-1100mhz`` at one commit, GDS, sign-off and every
+       project check; hold misses on one scan hop
+     - +3.4
+     - 0
+     - -4.4
+     - 0
+     - 0
+     - 6,843.7
+     - 017_grade_clean_pass.rst

@@ -16,6 +16,25 @@ mbd,setup_slack_ns,0.014424
 mbd,synth_cells,47162
 mbd,timed_endpoints,32169
 mbd,wire_length_um,454753
+mbd_1100mhz,bench_checks,58368
+mbd_1100mhz,bench_cycles,14230
+mbd_1100mhz,bench_descriptors_per_kcycle,1000
+mbd_1100mhz,bench_directed_checks,2852
+mbd_1100mhz,bench_export_beats_per_kcycle,1000
+mbd_1100mhz,bench_ingest_rows_per_kcycle,1000
+mbd_1100mhz,cell_area_um2,6843.75
+mbd_1100mhz,core_area_um2,38371.2
+mbd_1100mhz,die_area_um2,39246.2
+mbd_1100mhz,excepted_endpoints,7012
+mbd_1100mhz,exceptions,11
+mbd_1100mhz,hold_slack_ns,-0.004378
+mbd_1100mhz,max_delays_ns,3
+mbd_1100mhz,period_ns,0.908
+mbd_1100mhz,power_mw,209.639
+mbd_1100mhz,setup_slack_ns,0.003412
+mbd_1100mhz,synth_cells,46854
+mbd_1100mhz,timed_endpoints,32306
+mbd_1100mhz,wire_length_um,447636
 mbd_eco1,bench_cycles,14233
 mbd_eco1,bench_descriptors_per_kcycle,1000
 mbd_eco1,bench_export_beats_per_kcycle,1000

@@ -28,39 +28,39 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
-| standard cells | about 50,000 | 47,162 synthesized, 50,195 placed and routed (run 011) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013) | 46,854 synthesized, 51,277 placed and routed (run 016) |
-| SRAM macros | 22 | 22 (run 011) | 22, none added (run 013) | 22 (run 016) |
+| standard cells | about 50,000 | 47,162 synthesized, 50,195 placed and routed (run 011) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013) | 46,854 synthesized, 50,539 placed and routed (run 017) |
+| SRAM macros | 22 | 22 (run 011) | 22, none added (run 013) | 22 (run 017) |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 (run 001) | 32 (run 001) | 32 (run 001) |
-| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +14.4 ps func, +56.4 ps shift (run 011) | +14.4 ps (run 013) | +12.9 ps func, +72.6 ps shift (run 016) |
-| hold at SS and FF | >= 0 | +3.1 ps at FF (run 011) | +3.1 ps at FF (run 013) | +2.7 ps at FF (run 016) |
-| rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 011) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 016) |
-| export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 011) | 1,000 (run 013) | 1,000 (run 016) |
-| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 011) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 016) |
-| bench | pass | pass, workload run 6,343 cycles (run 011) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 016); seeds 101 to 108 pass (run 015) |
-| coverage | 90% of lines and branches | 99.7% and 99.7% (run 011) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 016) |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (run 011), the survivor proved never to reach a port (run 013) | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 016) |
-| outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 51.3% starting utilization (run 011) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 016) |
-| SLVT share | at most 25% of cells | 2.04% (run 011) | 2.03% (run 013) | 3.23% (run 016) |
-| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 345.5 and 75.6 ps, at FF 235.6 and 56.8 ps (run 011) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | **miss**: 350.4 and 84.1 ps, at FF 245.6 and 65.3 ps (run 016) |
-| port registers at SS | 300 to 350 ps | 307.7 to 341.4 ps (run 011) | 308.8 to 342.5 ps (run 013) | 310.0 to 337.4 ps (run 016) |
-| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 43.1 ps (run 011) | 43.6 ps (run 013) | 46.5 ps (run 016) |
-| port paths against the neighbours' 350 ps | >= 0 | setup +77.0 ps at SS, hold +8.7 ps at FF on `irq` (run 011) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +40.5 ps at SS on `dsc_len[13]`, hold +11.4 ps at FF on `exp_data[47]` (run 016) |
-| hold-buffer area | under 10% of cell area | 3.48% (run 011) | 3.46% (run 013) | 3.48% (run 016) |
-| clock slew at TT | 60 ps on clock pins | 58.0 ps (run 011) | 58.1 ps (run 013) | 57.0 ps (run 016) |
-| signal slew | 320 ps | no pin over (run 011) | sign-off passed (run 013) | **miss**: 13 pins over at FF, up to 328.6 ps (run 016) |
-| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 011) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (run 016) |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 011) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 016) |
-| scan shift | every chain | 17 of 17 chains (run 011) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 016) |
-| reset to known outputs | both resets, and each alone | pass (run 011) | pass (run 013) | pass (run 016) |
-| boundary models against flat timing | within 5 ps | within 2.1 ps at SS and FF (run 011) | pass (run 013) | within 2.5 ps at SS and FF (run 016) |
-| power at TT, workload run | estimate, no limit | 192.2 mW, 174.8 mW of it in the macros (run 011) | 192.5 mW (run 013) | 211.4 mW, 192.1 mW of it in the macros (run 016) |
-| final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items (run 013) | 6 of 6 items (run 016) |
+| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +14.4 ps func, +56.4 ps shift (run 011) | +14.4 ps (run 013) | +3.4 ps func, +73.2 ps shift (run 017) |
+| hold at SS and FF | >= 0 | +3.1 ps at FF (run 011) | +3.1 ps at FF (run 013) | **miss**: -4.4 ps at FF on one scan hop (run 017) |
+| rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 011) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 017) |
+| export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 011) | 1,000 (run 013) | 1,000 (run 017) |
+| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 011) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 017) |
+| bench | pass | pass, workload run 6,343 cycles (run 011) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
+| coverage | 90% of lines and branches | 99.7% and 99.7% (run 011) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 017) |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (run 011), the survivor proved never to reach a port (run 013) | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 017) |
+| outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 51.3% starting utilization (run 011) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
+| SLVT share | at most 25% of cells | 2.04% (run 011) | 2.03% (run 013) | 2.65% (run 017) |
+| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 345.5 and 75.6 ps, at FF 235.6 and 56.8 ps (run 011) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | 344.5 and 72.8 ps, at FF 238.5 and 57.2 ps (run 017) |
+| port registers at SS | 300 to 350 ps | 307.7 to 341.4 ps (run 011) | 308.8 to 342.5 ps (run 013) | 302.7 to 330.9 ps (run 017) |
+| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 43.1 ps (run 011) | 43.6 ps (run 013) | 42.3 ps (run 017) |
+| port paths against the neighbours' 350 ps | >= 0 | setup +77.0 ps at SS, hold +8.7 ps at FF on `irq` (run 011) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +29.5 ps at SS on `dsc_len[13]`, hold +10.8 ps at FF on `exp_data[29]` (run 017) |
+| hold-buffer area | under 10% of cell area | 3.48% (run 011) | 3.46% (run 013) | 3.08% (run 017) |
+| clock slew at TT | 60 ps on clock pins | 58.0 ps (run 011) | 58.1 ps (run 013) | 52.3 ps (run 017) |
+| signal slew | 320 ps | no pin over (run 011) | sign-off passed (run 013) | no pin over, worst 286 ps at FF (run 017) |
+| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 011) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (run 017) |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 011) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 017) |
+| scan shift | every chain | 17 of 17 chains (run 011) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 017) |
+| reset to known outputs | both resets, and each alone | pass (run 011) | pass (run 013) | pass (run 017) |
+| boundary models against flat timing | within 5 ps | within 2.1 ps at SS and FF (run 011) | pass (run 013) | pass (run 017) |
+| power at TT, workload run | estimate, no limit | 192.2 mW, 174.8 mW of it in the macros (run 011) | 192.5 mW (run 013) | 209.6 mW (run 017) |
+| final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items (run 013) | 6 of 6 items (run 017) |
 | bad register files caught by the bench | every one | not applicable | 10 of 10 (run 013) | not run at 908 ps; 10 of 10 at 1.0 ns with the new bench (run 015) |
 | `LAST_FRAME` count wrap | proved from any start value | not applicable | proved, the saturating bad count fails (run 013) | not applicable (release 1.1's proof holds for its RTL) |
 | cells added to the released layout | at most 418 | not applicable | 273 (run 013) | not applicable |
 | released cells moved or removed | 0 | not applicable | 0 and 0 (run 013) | not applicable |
 | nets routed again | at most 1,558 (3%) | not applicable | 413 (run 013) | not applicable |
-| abstract against release 1.0 | the same | not applicable | the same, 510 pins; arcs move at most +9.7 ps at SS and -8.3 ps at FF (run 013) | the same as release 1.1's, 510 pins; arcs move up to -193.4 ps at SS (run 016) |
+| abstract against release 1.0 | the same | not applicable | the same, 510 pins; arcs move at most +9.7 ps at SS and -8.3 ps at FF (run 013) | the same as release 1.1's, 510 pins, on run 016's layout; not run on run 017's |
 
 ## Status
 
@@ -87,15 +87,15 @@ applicable: antenna, rebuilt, levels, faults` with the record compared (19 of
 19 figures). Release 1.1's figures in the table come from run 013 at
 825b5ab.
 
-**Release 1.2**, the 1.1 GHz grade, is open and not signed off. Its first
-full pass (run 016, in the working tree, stages from commit b0580ec's
-content, its checks at 8854bfe) reached GDS with no RTL change and read
-`SIGNOFF FAIL mbd_1100mhz: 28 passed; failed: electrical, record`: 13 pins
-over the slew limit at FF and no recorded row. Setup is +12.9 ps at 908 ps
-and hold +2.7 ps. The project's clock report misses insertion (350.4 ps)
-and skew (84.1 ps). Its column in the table is run 016's. A clean `make
-signoff-1100mhz` from an empty build folder at one commit has not been
-recorded yet.
+**Release 1.2**, the 1.1 GHz grade, is open and not signed off. Run 017
+was `make signoff-1100mhz SIGNOFF_ARGS=--record` from an empty build folder
+at commit ec8ee34, with no RTL change. It reached GDS and read `SIGNOFF FAIL
+mbd_1100mhz: 28 passed; failed: slack`: setup +3.4 ps at 908 ps, and hold
+-4.4 ps at FF on one scan hop. Every project check passed. Its column in the
+table is run 017's. The first full pass (run 016, in the working tree) had
+met hold at +2.7 ps but missed signal slew at FF and the clock report's
+insertion and skew. Run 017, with the slew repaired at 25% in hand, met
+those three.
 
 `signoff/pending` lists release 1.2's misses, each with its figure and
 cause. Only a `SIGNOFF PASS` from the machine's `signoff` command signs a
@@ -120,10 +120,9 @@ Open:
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period
   (run 015) and is to be locked before any RTL change for the grade. The
   grade's constraint set, flow configuration, sign-off configuration and make
-  targets are in the tree, the budget is derived from the trial (run 014),
-  and the first full pass (run 016) misses signal slew at FF, the clock
-  report's insertion and skew, and the run record. Its closure and release
-  are still to come.
+  targets are in the tree, and the budget is derived from the trial (run
+  014). The clean pass (run 017) misses hold at FF by 4.4 ps on one scan hop.
+  Closure and the release are still to come.
 
 Noticed and left alone (the MBD release notes give the cause and the figures
 of each):
