@@ -175,4 +175,9 @@ derived from this hop's loss; neither was tried here.
 
 Not run: ``make signoff`` of releases 1.0 and 1.1 at this commit, and the
 grade's view comparison with release 1.1 (``make compare-views-1100mhz``),
-which needs release 1.1's layout.
+which needs release 1.1's layout. The project checks whose scripts gained
+arguments for the grade (views, model check, clock report, port timing) ran
+again with their bad cases on the working tree's release 1.0 layout while
+this run went on (``make views views-bad model-check model-check-bad
+clock-report clock-report-bad port-timing port-timing-bad``), and every one
+passed, the views check also on the new period case.
