@@ -152,7 +152,7 @@ of each):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks beside the flow through placement, the early sign-off and the floorplan checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, the grade's lock, design and bench at 908 ps with seeds 101 to 108 (`scripts/bench_seeds`), and beside them the flows of release 1.0 and of the grade through placement, each with its early sign-off and floorplan checks |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into `build/mbd/` (`WORK=` another folder); a stage runs again when its inputs' content changes |
 | `make eco` | the ECO stage: repair on the extracted routed database and incremental routing; `make final` runs it |
 | `make views` | the hand-off views of the final layout into `build/mbd/views/` (GDS, abstract LEF, Liberty at SS and FF with a late and an early model each, netlists, SPEF, SDC per mode, clock report) |
@@ -181,7 +181,7 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 
 | folder | contents |
 |---|---|
-| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0 and 1.1 |
+| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0 and 1.1 and of the grade's run 017 |
 | `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing) and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
