@@ -435,8 +435,8 @@ and the floorplan's area guard allows 17.5% more synthesized cell area.
        beside release 1.0's.
      - The wall time of each step in runs 016 and 017 (``make
        signoff-1100mhz`` from an empty build folder in 129 minutes), and
-       CI's time (13 min 52 s and 17 min 13 s from fresh clones, beside the
-       grade's detailed route).
+       CI's time from fresh clones (13 min 25 s alone on the machine, 13 min
+       52 s and 17 min 13 s beside the grade's detailed route).
    * - G5
      - medium
      - The capture window is fixed in cycles (1,024 to 65,536), so at 908 ps

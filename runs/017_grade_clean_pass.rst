@@ -171,6 +171,9 @@ the flow keeps. Neither figure is enough to choose a margin from two runs,
 so the next step is a hold repair on the extracted layout or a hold margin
 derived from this hop's loss; neither was tried here.
 
+CI (``.ci/run`` with an empty home) from a fresh clone of commit 1c739a1,
+alone on the machine, passed 5 of 5 steps in 13 min 25 s.
+
 ``doc/layout_1100mhz.png`` is run 017's layout (``scripts/layout_picture.py``).
 
 Not run: ``make signoff`` of releases 1.0 and 1.1 at this commit, and the
