@@ -1,13 +1,20 @@
-# Libraries and constraints of the grade's hand-off view sessions. Release 1.0's sessions read
-# constraints/mbd_MODE.sdc by name, so those reads go to the grade's own mode files instead.
-namespace eval ::mbd {}
-if {[info commands ::mbd::release_source] eq ""} {
-    rename ::source ::mbd::release_source
-    proc ::source {file args} {
-        if {[regexp {^constraints/(mbd_\w+\.sdc)$} $file -> name]} {
-            set file constraints_1100mhz/$name
-        }
-        uplevel 1 [list ::mbd::release_source $file {*}$args]
-    }
-}
+# Libraries and constraints of the grade's hand-off view sessions
 source flow/views_setup.tcl
+
+# Release 1.0's procedure, reading the grade's mode files in place of constraints/mbd_MODE.sdc
+proc ::mbd::read_view_constraints {mode {skipped set_driving_cell}} {
+    set ::clock_tree_built 1
+    foreach command $skipped {
+        rename ::$command ::mbd::sta_$command
+        proc ::$command {args} {}
+    }
+    try {
+        uplevel #0 [list source constraints_1100mhz/mbd_$mode.sdc]
+    } finally {
+        foreach command $skipped {
+            rename ::$command {}
+            rename ::mbd::sta_$command ::$command
+        }
+    }
+    set_propagated_clock [all_clocks]
+}
