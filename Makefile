@@ -18,6 +18,8 @@ GRADE_CONFIG_INPUTS ?=
 GRADE_SDC_INPUTS ?=
 FINAL_FROM ?= eco
 SIGNOFF_CONFIG ?= signoff/mbd.toml
+# The grade's work folder; a trial may name another
+GRADE ?= build/mbd_1100mhz
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) MBD_DESIGN_JSON=$(DESIGN_JSON) \
@@ -33,7 +35,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/flow.sdc $(wildcard constraints/*.sdc) fl
 	$(GRADE_CONFIG_INPUTS) $(GRADE_SDC_INPUTS)
 PLACE_INPUTS = flow/config.mk flow/setup.tcl flow/scan_stitch.tcl flow/place_report.tcl $(GRADE_CONFIG_INPUTS)
 
-.PHONY: synth floorplan place cts grt route eco final early check-floorplan check-floorplan-bad check-flow-guards
+.PHONY: synth floorplan place cts grt route eco repair final early check-floorplan check-floorplan-bad check-flow-guards
 
 synth:
 	@flow/stage.sh synth $(RESULTS)/1_synth.odb "" "$(SETTINGS)" $(SYNTH_INPUTS) -- \
@@ -78,6 +80,23 @@ eco: route
 		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+
+# The grade's repair on the extracted layout: only the nets that it changes, or that pass near its cells, are
+# routed again, with every other net held on its wires by release 1.1's routing script
+REPAIR_INPUTS = flow/config_route.mk flow/setup.tcl flow/flow.sdc flow/eco_extract.tcl flow_1100mhz/repair.tcl \
+	flow_1100mhz/release_nets.py eco/fix_kept.py eco/eco1_route.tcl $(GRADE_CONFIG_INPUTS) $(GRADE_SDC_INPUTS)
+
+repair: route
+	@flow/stage.sh repair $(RESULTS)/5_5_repaired.odb route "$(SETTINGS)" $(REPAIR_INPUTS) -- \
+		sh -c 'rm -f $(RESULTS)/5_4_repair.odb $(RESULTS)/5_5_repaired.odb $(RESULTS)/5_route.odb && \
+		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract && \
+		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow_1100mhz/repair.tcl RUN_LOG_NAME_STEM=5_4_repair && \
+		cp $(RESULTS)/5_3_routed.odb $(RESULTS)/0_start.odb && cp $(RESULTS)/5_3_routed.sdc $(RESULTS)/0_start.sdc && \
+		openroad -python -no_init -exit flow_1100mhz/release_nets.py $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_repair.odb \
+			$(RESULTS)/5_4_released.odb $(WORK)/reports/release_nets.rpt && \
+		openroad -python -no_init -exit eco/fix_kept.py $(RESULTS)/5_4_released.odb $(RESULTS)/5_1_eco1_held.odb && \
+		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route && \
+		test -f $(RESULTS)/5_route.odb && cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_repaired.odb'
 
 # Final database, extraction and report, then the GDS with the platform's layer map
 final: $(FINAL_FROM)
@@ -235,7 +254,7 @@ endef
 
 $(eval $(call layout_checks,,build/mbd,final,constraints,flow,1000,))
 $(eval $(call layout_checks,-eco1,build/mbd_eco1,eco1-final,constraints,flow,1000,))
-$(eval $(call layout_checks,-1100mhz,build/mbd_1100mhz,grade-final,constraints_1100mhz,flow_1100mhz,908,\
+$(eval $(call layout_checks,-1100mhz,$(GRADE),grade-final,constraints_1100mhz,flow_1100mhz,908,\
 	$(wildcard constraints_1100mhz/*.sdc) flow_1100mhz/views.tcl flow_1100mhz/views_setup.tcl))
 
 LAYOUT_CHECKS := port-timing port-timing-bad views views-bad model-check model-check-bad check-final-floorplan clock-report \
@@ -403,15 +422,15 @@ frame-count-proof-bad: eco1-src
 
 
 # The 1.1 GHz grade: release 1.1's function, implemented again from synthesis with clk_core at 908 ps, in its
-# own work folder. Its stages are release 1.0's with the grade's configuration, and the final stage follows
-# detailed routing directly (plan section on the grade's run time).
-GRADE := build/mbd_1100mhz
+# own work folder. Its stages are release 1.0's with the grade's configuration, and its repair on the extracted
+# layout routes only the nets that it changes, in place of release 1.0's second full route (plan section on the
+# grade's repair stage).
 GRADE_SRC := $(GRADE)/src
 GRADE_MAKE := $(MAKE) --no-print-directory WORK=$(GRADE) DESIGN_JSON=$(GRADE_SRC)/design.json \
 	FLOW_CONFIG=flow_1100mhz/config.mk GRADE_CONFIG_INPUTS="flow_1100mhz/config.mk" \
-	GRADE_SDC_INPUTS="$(wildcard constraints_1100mhz/*.sdc)" FINAL_FROM=route SIGNOFF_CONFIG=signoff/mbd_1100mhz.toml
+	GRADE_SDC_INPUTS="$(wildcard constraints_1100mhz/*.sdc)" FINAL_FROM=repair SIGNOFF_CONFIG=signoff/mbd_1100mhz.toml
 
-.PHONY: grade-src grade-place grade-early grade-check-floorplan grade-cts grade-grt grade-route grade-final
+.PHONY: grade-src grade-place grade-early grade-check-floorplan grade-cts grade-grt grade-route grade-repair grade-final
 
 # Release 1.1's sources, patched as for the ECO, with the grade's clock in the design description. The copy is
 # made again only when a source is newer, since the grade's checks read it side by side in CI.
@@ -434,15 +453,28 @@ grade-early: grade-place
 grade-check-floorplan: grade-place
 	@$(GRADE_MAKE) check-floorplan
 
-grade-cts grade-grt grade-route grade-final: grade-src
+grade-cts grade-grt grade-route grade-repair grade-final: grade-src
 	@$(GRADE_MAKE) $(subst grade-,,$@)
+
+# Release 1.1's bench variants with the grade's sources and sign-off configuration, at 908 ps
+.PHONY: bench-variants-1100mhz bench-variants-bad-1100mhz
+bench-variants-1100mhz:
+	scripts/bench_variants --grade
+
+bench-variants-bad-1100mhz:
+	@mkdir -p $(GRADE)
+	@if scripts/bench_variants --grade tests/cases/bench_variants_comment_only.sed > $(GRADE)/bench_variants_bad.log 2>&1; then \
+		echo "bench-variants-bad-1100mhz: a comment-only variant passed as caught" >&2; exit 1; fi
+	@grep "MISSED" $(GRADE)/bench_variants_bad.log
+	@echo "bench-variants-bad-1100mhz: failed as expected"
 
 # Sign-off of the grade alone, with release 1.0's floorplan for the pin comparison
 .PHONY: signoff-run-1100mhz signoff-1100mhz compare-views-1100mhz compare-views-1100mhz-bad
 signoff-run-1100mhz: grade-final floorplan
-	signoff run signoff/mbd_1100mhz.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/mbd_1100mhz.toml -D work=$(GRADE) -j 8 $(SIGNOFF_ARGS)
 
-GRADE_SIGNOFF_STEPS := signoff-run-1100mhz $(addsuffix -1100mhz,$(LAYOUT_CHECKS))
+GRADE_SIGNOFF_STEPS := signoff-run-1100mhz $(addsuffix -1100mhz,$(LAYOUT_CHECKS)) bench-variants-1100mhz \
+	bench-variants-bad-1100mhz
 
 signoff-1100mhz: grade-final
 	$(call run_steps,signoff-1100mhz,$(GRADE_SIGNOFF_STEPS))
