@@ -81,10 +81,10 @@ eco: route
 		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
-# The grade's repair on the extracted layout: only the nets that it changes, or that pass near its cells, are
-# routed again, with every other net held on its wires by release 1.1's routing script
+# The grade's repair on the extracted layout, then a detailed route of every signal net by release 1.1's routing
+# script, with nothing held
 REPAIR_INPUTS = flow/config_route.mk flow/setup.tcl flow/flow.sdc flow/eco_extract.tcl flow_1100mhz/repair.tcl \
-	flow_1100mhz/release_nets.py eco/fix_kept.py eco/eco1_route.tcl $(GRADE_CONFIG_INPUTS) $(GRADE_SDC_INPUTS)
+	eco/eco1_route.tcl $(GRADE_CONFIG_INPUTS) $(GRADE_SDC_INPUTS)
 
 repair: route
 	@flow/stage.sh repair $(RESULTS)/5_5_repaired.odb route "$(SETTINGS)" $(REPAIR_INPUTS) -- \
@@ -92,9 +92,7 @@ repair: route
 		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract && \
 		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=flow_1100mhz/repair.tcl RUN_LOG_NAME_STEM=5_4_repair && \
 		cp $(RESULTS)/5_3_routed.odb $(RESULTS)/0_start.odb && cp $(RESULTS)/5_3_routed.sdc $(RESULTS)/0_start.sdc && \
-		openroad -python -no_init -exit flow_1100mhz/release_nets.py $(RESULTS)/5_3_routed.odb $(RESULTS)/5_4_repair.odb \
-			$(RESULTS)/5_4_released.odb $(WORK)/reports/release_nets.rpt && \
-		openroad -python -no_init -exit eco/fix_kept.py $(RESULTS)/5_4_released.odb $(RESULTS)/5_1_eco1_held.odb && \
+		cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_1_eco1_held.odb && \
 		$(ORFS) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route && \
 		test -f $(RESULTS)/5_route.odb && cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_repaired.odb'
 
@@ -422,9 +420,8 @@ frame-count-proof-bad: eco1-src
 
 
 # The 1.1 GHz grade: release 1.1's function, implemented again from synthesis with clk_core at 908 ps, in its
-# own work folder. Its stages are release 1.0's with the grade's configuration, and its repair on the extracted
-# layout routes only the nets that it changes, in place of release 1.0's second full route (plan section on the
-# grade's repair stage).
+# own work folder. Its stages are release 1.0's with the grade's configuration, and its own repair on the
+# extracted layout takes the place of release 1.0's ECO stage (plan section on the grade's repair).
 GRADE_SRC := $(GRADE)/src
 GRADE_MAKE := $(MAKE) --no-print-directory WORK=$(GRADE) DESIGN_JSON=$(GRADE_SRC)/design.json \
 	FLOW_CONFIG=flow_1100mhz/config.mk GRADE_CONFIG_INPUTS="flow_1100mhz/config.mk" \

@@ -118,4 +118,12 @@ utl::info FLW 1301 "repair: [llength $moved] cells new, resized or moved, $chang
 
 ::mbd::repair_report $timing "after the repair, changed nets estimated"
 puts [exec cat $timing]
+
+# Every signal net is routed again, the changed ones on their new guides and the rest on the first global
+# route's. Routing only the changed nets among held wires stopped in trials (plan section on the repair).
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 write_db $::env(RESULTS_DIR)/5_4_repair.odb
