@@ -359,7 +359,7 @@ Release 1.2: the 1.1 GHz grade
 ------------------------------
 
 G1 to G5 are the faults found in the grade's first plan, before any of its
-work. Also found sound then: the crossing bound stays at 1,000 ps, which two
+work, and G6 the one found by its clean pass. Also found sound then: the crossing bound stays at 1,000 ps, which two
 ``clk_core`` edges after the toggle (1,816 ps) still cover; the port registers
 sat within 22.1 ps of their mean in run 011, inside the 45 ps that sign-off's
 clocks check allows at 908 ps; setup into the SRAMs falls from +207.1 to
@@ -430,9 +430,10 @@ and the floorplan's area guard allows 17.5% more synthesized cell area.
        25 GB each.
      - ``make signoff`` keeps releases 1.0 and 1.1, and ``make
        signoff-1100mhz`` builds and signs off the grade alone, with release
-       1.0's floorplan for the pin comparison. The grade leaves out release
-       1.0's second full detailed route. CI runs the grade's placement
-       beside release 1.0's.
+       1.0's floorplan for the pin comparison. CI runs the grade's placement
+       beside release 1.0's. The grade first left out a second full
+       detailed route, and after G6 its repair stage routes the whole layout
+       again.
      - The wall time of each step in runs 016 and 017 (``make
        signoff-1100mhz`` from an empty build folder in 129 minutes), and
        CI's time from fresh clones (13 min 25 s alone on the machine, 13 min
@@ -445,3 +446,18 @@ and the floorplan's area guard allows 17.5% more synthesized cell area.
        notes give it in microseconds for each grade.
      - Bench ``test=decimation`` at ``DECIM`` 63 (unchanged), at 908 ps in
        the grade's sign-off.
+   * - G6
+     - high
+     - Without a repair after detailed routing, the grade's hold and setup
+       rest on global route's estimates. Run 017 missed hold by 4.4 ps at FF
+       on a scan hop that global route read at +16.8 ps, and kept +3.4 ps of
+       setup, because the ungated register tree routed 16 ps earlier than
+       estimated and the table group branches only 5 to 7 ps earlier.
+     - A repair stage on the extracted layout (``make grade-repair``) with
+       slew at 25%, setup at 10 ps and hold at 5 ps, followed by a detailed
+       route of every signal net. Routing only the changed and nearby nets
+       around held wires stopped on the held nets' restored guides in two
+       of five trials.
+     - Run 018, trials on run 017's routed database: trial 4 reads
+       ``SIGNOFF PASS mbd_1100mhz`` with setup +13.1 ps and hold +0.6 ps.
+       The clean run of the grade at one commit is still to come.

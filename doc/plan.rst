@@ -473,21 +473,64 @@ or follow it (scan at 40% of the period). Two files are the grade's own:
 ``flow_1100mhz/config.mk`` includes the frozen configuration and overrides two
 settings: ``MBD_SDC`` names the grade's flow constraints, and
 ``ABC_CLOCK_PERIOD_IN_PS`` is 908 so that synthesis maps for the grade's
-period. The frozen view sessions read ``constraints/mbd_MODE.sdc`` by name,
-so the grade's views setup (``flow_1100mhz/views_setup.tcl``) sends those
-reads to the grade's mode files, and the project's clock report, port timing
-and model check take the folder of the mode files or the views setup as an
-argument. The views check fails on a hand-off SDC whose ``clk_core`` period
-is not the grade's.
+period. The frozen view sessions read ``constraints/mbd_MODE.sdc`` by name
+through ``::mbd::read_view_constraints``, so the grade's views setup
+(``flow_1100mhz/views_setup.tcl``) defines that procedure again with the
+grade's mode files. The frozen session script sources the frozen setup on
+its first line, which would put release 1.0's procedure back, so the grade's
+session (``flow_1100mhz/views.tcl``) runs that script's text with the one
+line swapped, and stops if the line is not there exactly once. The views
+made so from run 017's layout are byte for byte the ones made before with
+the earlier hook on Tcl's ``source``. The project's clock report, port
+timing and model check take the folder of the mode files or the views setup
+as an argument. The views check fails on a hand-off SDC whose ``clk_core``
+period is not the grade's.
 
-The grade runs the frozen stages up to detailed routing and then the frozen
-final stage. It leaves out release 1.0's ECO stage, which is a second
-detailed route of the whole layout (3,011 s in run 011). That stage repaired
-on the extracted layout and lifted early port registers, and the grade's
-first pass was to show whether it needs either. Run 016 met setup without it
-and its port registers arrived at 310.0 ps or later, but it missed signal
-slew on 13 pins at FF, which that stage would have repaired. So the grade's
-slew repair keeps 25% in hand instead of 15%.
+The grade runs the frozen stages up to detailed routing, then its own repair
+on the extracted layout (below) in place of release 1.0's ECO stage, then
+the frozen final stage. Runs 016 and 017 left out any repair after routing
+to save release 1.0's second full route (3,011 s in run 011). Run 016 then
+missed signal slew on 13 pins at FF, so the grade's slew repair keeps 25% in
+hand instead of 15%, and run 017 missed hold by 4.4 ps at FF on one scan hop
+that global route had at +16.8 ps, which only a repair on the extracted
+layout can see.
+
+Repair on the extracted layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage (``make grade-repair``) extracts the routed database in a
+session of its own with release 1.0's script, and repairs it on those
+parasitics in the grade's flow constraints (``flow_1100mhz/repair.tcl``):
+slew at the grade's 25% margin, setup at 10 ps and hold at 5 ps with the
+kit's delay cells. Buffer removal and pin swaps are off, and only new and
+resized cells move in legalization. The nets whose pins changed get new
+guides from incremental global routing, and then every signal net loses its
+wire and is routed again, the others on the first global route's guides.
+Routing runs through release 1.1's script (``eco/eco1_route.tcl``) with no
+net held, so its rounds route again any net that a remaining marker names.
+
+This is release 1.0's second full route in a new form, and we chose it over
+routing only the changed nets after five trials on run 017's routed
+database (run 018). Release 1.1's held-wire routing keeps every other net on
+its wires and routes the released ones around them. With the changed nets,
+the nets with an M1 or M2 shape within 150 nm of a new cell and the small
+nets on the cells that those reach (5,309 nets) it reached 0 markers and
+sign-off read setup +8.2 and hold +2.0 ps. But with the slew margin at 25%
+(55 new or moved cells, 9,948 nets) nine markers stayed between released and
+held nets at the released nets' far pins, 8 um from any new cell. The
+script's second round then lets those held nets go, and the router stopped
+on their restored guides (DRT-0218), as it had in the first trial. That
+script is release 1.1's and stays as it is. The full route has no held net
+to let go, and it reached 0 markers in six passes.
+
+The margins of 10 and 5 ps cover the second route, which the repair can
+not see. In trial 4 the repair read +12.1 ps of setup and +5.2 ps of hold
+and sign-off read +13.1 and +0.6 ps, the hold on the scan input
+``scan_in[9]`` into a table group 0 flop. Slew keeps the grade's 25%, since
+at 15% a 33-load net that routing lengthened by 5% ended 2% over the limit
+at FF in trial 2. The stage took 4,043 s in trial 4, 20 minutes of them
+beside another route, against 3,011 s for release 1.0's ECO stage in run
+011.
 
 Port paths against the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,9 +619,13 @@ The levers were judged in the plan's order at placement and after the tree:
 2. Synthesis and repair at 908 ps. ABC maps for 908 ps. The stage margins
    stay at 25 ps of setup and 10 ps of hold until the first pass measures
    its own loss from the tree to the extracted layout.
-3. Clock scheduling of the topk leaves and table group gates. Not used in the
-   first pass: after the tree the repair brought the table group gate
-   enables from -155 ps to the 25 ps margin (worst endpoint +24.7 ps).
+3. Clock scheduling of the topk leaves and table group gates. Not used. In
+   the first pass the tree stage's repair brought the table group gate
+   enables from -155 ps to the 25 ps margin (worst endpoint +24.7 ps). The
+   skew that later cost the compare tree its margin appears only on the
+   extracted layout (above), where the tree stage's estimates can not aim a
+   schedule at it, and the repair on the extracted layout recovered it with
+   one buffer and five resized cells.
 4. Port paths: the flow constraints above.
 5. RTL: none in this release so far.
 
@@ -602,6 +649,73 @@ cells. The first pass placed 3,009 hold buffers (3.18% of the cell area)
 after the tree and 3,309 (3.48%) at global route, against release 1.0's 2,866
 and 3,106.
 
+Where the setup margin went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/slack_stages`` times each endpoint at the tree stage (placement
+parasitics with the tree's M5 clock wires), at global route (its own
+estimates) and on the final layout (sign-off's SS parasitics), and splits
+each path into launch and capture clock, check and data delay. On run 017's
+databases, in the functional mode at SS, every class but one kept or gained
+slack from the tree stage to the final layout (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - tree
+     - global route
+     - final
+   * - ``u_topk``, register to register
+     - +24.3
+     - +21.3
+     - +3.4
+   * - ``u_topk``, into the table group gates
+     - +28.4
+     - +25.3
+     - +31.7
+   * - ``u_sketch``, SRAM read to register
+     - +29.8
+     - +25.9
+     - +29.3
+   * - ``u_sketch``, register to register
+     - +46.2
+     - +25.5
+     - +40.3
+   * - ``u_export``, register to register
+     - +24.9
+     - +34.0
+     - +54.1
+   * - ``u_ring``, register to register
+     - +25.6
+     - +26.9
+     - +36.0
+   * - ``u_lanes``, register to register
+     - +26.9
+     - +30.9
+     - +41.3
+
+The 20.9 ps compares two different paths. The tree stage's worst path (group
+1 into ``tree_level1[0][94]``) lost nothing, while sign-off's worst (group 3
+``count_q[1]`` into ``tree_level1[1][144]``) stood at +34.4 ps at the tree
+stage and lost 31.0 ps. Of that, 18.7 ps is clock skew and 12.5 ps data
+delay. The ungated register tree, which clocks ``tree_level1``, arrived
+16.0 ps earlier on the extracted layout than the tree stage estimated, but
+the gated table group branches only 5 to 7 ps earlier (group 3's lifted and
+unlifted leaves alike), so every path from a table group into the compare
+tree lost about 10 ps to skew on average. Global route read every branch 9
+to 12 ps later than the tree stage, with only 2 to 3 ps between branches, so
+the difference appears only at extraction. The lift buffers themselves moved
+by under 1 ps.
+
+The same difference cost the hold miss of run 017, seen the other way at FF.
+The scan hops from the ungated tree into the table group leaves are a class
+(276 hops, mean skew 26.6 ps, 95 over 30 ps), but all but three of those 95
+carry a hold buffer of about 25 ps. The failing hop had the largest skew in
+the class and no buffer, because global route overestimated its 51 um QN net
+and read +16.8 ps. So the scan order stays as it is, and the repair on the
+extracted layout buffers the few hops that extraction shows.
+
 Run time
 ~~~~~~~~
 
@@ -612,5 +726,9 @@ in its two full detailed routes, so the grade's one detailed route and final
 stage are planned at about an hour, and its sign-off run, views and checks at
 about an hour more. Run 017 measured it: ``make signoff-1100mhz`` from an
 empty build folder took 129 minutes, 86 of them in the flow (52 in detailed
-routing), under the four hours planned. ``make signoff`` (releases 1.0 and
-1.1) keeps its own session.
+routing), under the four hours planned. The repair stage adds about an hour
+(4,043 s in run 018's trial 4) and the bench variants at 908 ps 12 minutes,
+so the grade's make takes a little over three hours. ``make signoff``
+(releases 1.0 and 1.1) takes about four and a half. The two can share a
+session if the grade starts about 90 minutes after release 1.0, so that no
+two detailed routes run at once (about 24 GB each).

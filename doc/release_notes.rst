@@ -311,6 +311,14 @@ What changed so far:
   coverage, mutants and the bench variants are unchanged.
 * The flow times the ``clk_core`` inputs from the neighbours' 350 ps edge,
   31 ps after our flop mean, and repairs slew with 25% in hand.
+* After detailed routing, the flow repairs slew, setup and hold on the
+  extracted layout and routes the whole layout again (``make
+  grade-repair``). Routing only the changed nets around held wires was tried
+  and stopped in two of five trials (run 018).
+* The grade's views are written by release 1.0's session with the grade's
+  mode files, through the grade's own ``::mbd::read_view_constraints``
+  instead of a hook on Tcl's ``source``. The views of run 017's layout are
+  byte for byte the same either way.
 
 The trial (run 014) placed the function at 908 ps with the frozen settings
 changed only in period and read -6.8 ps after the placement repair. The
@@ -320,8 +328,13 @@ slew on 13 pins at FF (328.6 ps), the clock report's insertion (350.4 ps)
 and skew (84.1 ps), and the run record. The clean pass (run 017), from an
 empty build folder at one commit with the slew repaired at 25% in hand, met
 all of those and every project check, with setup +3.4 ps, and missed hold
-at FF by 4.4 ps on one scan hop. That miss is in ``signoff/pending`` with
-its cause.
+at FF by 4.4 ps on one scan hop. The loss from the tree stage was clock
+skew that appears only on the extracted layout: the ungated register tree
+routed 16 ps earlier than the tree stage estimated and the table group
+branches 5 to 7 ps earlier. With the repair stage, a trial on run 017's
+routed database (run 018, trial 4) reads ``SIGNOFF PASS mbd_1100mhz`` with
+setup +13.1 ps and hold +0.6 ps at FF. The release runs at one commit are
+still to come.
 
 Noticed and left alone so far:
 
@@ -333,3 +346,5 @@ Noticed and left alone so far:
   which predates the bench change.
 * The random run has no directed check of its own and relies on the model
   comparison.
+* Hold at FF is +0.6 ps in trial 4, on the scan input ``scan_in[9]``, so the
+  second route took 4.4 ps of the repair's 5 ps margin there.

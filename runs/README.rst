@@ -210,3 +210,25 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,843.7
      - 017_grade_clean_pass.rst
+   * - 018 (2)
+     - release 1.1 at 908 ps (1.1 GHz grade)
+     - repair on the extracted layout with held-wire routing, on run 017's
+       routed database; sign-off fails on signal slew at FF
+     - +8.2
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 6,846.4
+     - 018_grade_repair_trials.rst
+   * - 018 (4)
+     - release 1.1 at 908 ps (1.1 GHz grade)
+     - repair on the extracted layout with a full second route, on run 017's
+       routed database; ``SIGNOFF PASS``
+     - +13.1
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 6,851.0
+     - 018_grade_repair_trials.rst

@@ -28,11 +28,11 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
-| standard cells | about 50,000 | 47,162 synthesized, 50,195 placed and routed (run 011) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013) | 46,854 synthesized, 50,539 placed and routed (run 017) |
+| standard cells | about 50,000 | 47,162 synthesized, 50,195 placed and routed (run 011) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4) |
 | SRAM macros | 22 | 22 (run 011) | 22, none added (run 013) | 22 (run 017) |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 (run 001) | 32 (run 001) | 32 (run 001) |
-| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +14.4 ps func, +56.4 ps shift (run 011) | +14.4 ps (run 013) | +3.4 ps func, +73.2 ps shift (run 017) |
-| hold at SS and FF | >= 0 | +3.1 ps at FF (run 011) | +3.1 ps at FF (run 013) | **miss**: -4.4 ps at FF on one scan hop (run 017) |
+| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +14.4 ps func, +56.4 ps shift (run 011) | +14.4 ps (run 013) | +13.1 ps func (run 018, trial 4); +3.4 ps in run 017 |
+| hold at SS and FF | >= 0 | +3.1 ps at FF (run 011) | +3.1 ps at FF (run 013) | +0.6 ps at FF on `scan_in[9]` (run 018, trial 4); -4.4 ps in run 017 |
 | rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 011) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 017) |
 | export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 011) | 1,000 (run 013) | 1,000 (run 017) |
 | trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 011) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 017) |
@@ -40,22 +40,22 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 | coverage | 90% of lines and branches | 99.7% and 99.7% (run 011) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 017) |
 | mutants | 85% of 30, 70% of 20 in control | 100% and 95% (run 011), the survivor proved never to reach a port (run 013) | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 017) |
 | outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 51.3% starting utilization (run 011) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
-| SLVT share | at most 25% of cells | 2.04% (run 011) | 2.03% (run 013) | 2.65% (run 017) |
-| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 345.5 and 75.6 ps, at FF 235.6 and 56.8 ps (run 011) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | 344.5 and 72.8 ps, at FF 238.5 and 57.2 ps (run 017) |
-| port registers at SS | 300 to 350 ps | 307.7 to 341.4 ps (run 011) | 308.8 to 342.5 ps (run 013) | 302.7 to 330.9 ps (run 017) |
-| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 43.1 ps (run 011) | 43.6 ps (run 013) | 42.3 ps (run 017) |
-| port paths against the neighbours' 350 ps | >= 0 | setup +77.0 ps at SS, hold +8.7 ps at FF on `irq` (run 011) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +29.5 ps at SS on `dsc_len[13]`, hold +10.8 ps at FF on `exp_data[29]` (run 017) |
-| hold-buffer area | under 10% of cell area | 3.48% (run 011) | 3.46% (run 013) | 3.08% (run 017) |
-| clock slew at TT | 60 ps on clock pins | 58.0 ps (run 011) | 58.1 ps (run 013) | 52.3 ps (run 017) |
-| signal slew | 320 ps | no pin over (run 011) | sign-off passed (run 013) | no pin over, worst 286 ps at FF (run 017) |
-| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 011) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (run 017) |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 011) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 017) |
+| SLVT share | at most 25% of cells | 2.04% (run 011) | 2.03% (run 013) | 2.68% (run 018, trial 4) |
+| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 345.5 and 75.6 ps, at FF 235.6 and 56.8 ps (run 011) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | 343.8 and 72.3 ps, at FF 236.7 and 55.7 ps (run 018, trial 4) |
+| port registers at SS | 300 to 350 ps | 307.7 to 341.4 ps (run 011) | 308.8 to 342.5 ps (run 013) | 302.4 to 330.6 ps (run 018, trial 4) |
+| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 43.1 ps (run 011) | 43.6 ps (run 013) | 42.2 ps (run 018, trial 4) |
+| port paths against the neighbours' 350 ps | >= 0 | setup +77.0 ps at SS, hold +8.7 ps at FF on `irq` (run 011) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +30.8 ps at SS on `dsc_len[13]`, hold +5.1 ps at FF on `exp_data[47]` (run 018, trial 4) |
+| hold-buffer area | under 10% of cell area | 3.48% (run 011) | 3.46% (run 013) | 3.09% (run 018, trial 4) |
+| clock slew at TT | 60 ps on clock pins | 58.0 ps (run 011) | 58.1 ps (run 013) | 51.0 ps (run 018, trial 4) |
+| signal slew | 320 ps | no pin over (run 011) | sign-off passed (run 013) | no pin over, worst 296.4 ps at FF (run 018, trial 4) |
+| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 011) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (runs 017 and 018) |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 011) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 018, trial 4) |
 | scan shift | every chain | 17 of 17 chains (run 011) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 017) |
 | reset to known outputs | both resets, and each alone | pass (run 011) | pass (run 013) | pass (run 017) |
 | boundary models against flat timing | within 5 ps | within 2.1 ps at SS and FF (run 011) | pass (run 013) | pass (run 017) |
 | power at TT, workload run | estimate, no limit | 192.2 mW, 174.8 mW of it in the macros (run 011) | 192.5 mW (run 013) | 209.6 mW (run 017) |
 | final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items (run 013) | 6 of 6 items (run 017) |
-| bad register files caught by the bench | every one | not applicable | 10 of 10 (run 013) | not run at 908 ps; 10 of 10 at 1.0 ns with the new bench (run 015) |
+| bad register files caught by the bench | every one | not applicable | 10 of 10 (run 013) | 10 of 10 at 908 ps (run 018, working tree) |
 | `LAST_FRAME` count wrap | proved from any start value | not applicable | proved, the saturating bad count fails (run 013) | not applicable (release 1.1's proof holds for its RTL) |
 | cells added to the released layout | at most 418 | not applicable | 273 (run 013) | not applicable |
 | released cells moved or removed | 0 | not applicable | 0 and 0 (run 013) | not applicable |
@@ -87,19 +87,22 @@ applicable: antenna, rebuilt, levels, faults` with the record compared (19 of
 19 figures). Release 1.1's figures in the table come from run 013 at
 825b5ab.
 
-**Release 1.2**, the 1.1 GHz grade, is open and not signed off. Run 017
-was `make signoff-1100mhz SIGNOFF_ARGS=--record` from an empty build folder
-at commit ec8ee34, with no RTL change. It reached GDS and read `SIGNOFF FAIL
-mbd_1100mhz: 28 passed; failed: slack`: setup +3.4 ps at 908 ps, and hold
--4.4 ps at FF on one scan hop. Every project check passed. Its column in the
-table is run 017's. The first full pass (run 016, in the working tree) had
-met hold at +2.7 ps but missed signal slew at FF and the clock report's
-insertion and skew. Run 017, with the slew repaired at 25% in hand, met
-those three.
+**Release 1.2**, the 1.1 GHz grade, is open and not signed off. Its flow now
+repairs the routed layout on extracted parasitics and routes it again
+(`make grade-repair`). Trial 4 of run 018, that stage run on a copy of run
+017's routed database, reads `SIGNOFF PASS mbd_1100mhz: 30 passed` with
+setup +13.1 ps at 908 ps and hold +0.6 ps at FF, and its clock report, port
+timing, hold-buffer and SLVT checks pass. That is a trial, not a release
+run. The release still needs `make signoff-1100mhz SIGNOFF_ARGS=--record`
+and `make signoff` from empty build folders at one commit, the views
+compared with release 1.1's and `signoff run signoff/mbd_1100mhz.toml
+--release` on that layout. Run 017, the last clean run (commit ec8ee34, no
+repair after routing), read `SIGNOFF FAIL mbd_1100mhz: 28 passed; failed:
+slack` with setup +3.4 ps and hold -4.4 ps at FF. The 1.2 column gives
+trial 4's figures where it measured them and run 017's elsewhere.
 
-`signoff/pending` lists release 1.2's misses, each with its figure and
-cause. Only a `SIGNOFF PASS` from the machine's `signoff` command signs a
-release off.
+`signoff/pending` is empty. Only a `SIGNOFF PASS` from the machine's
+`signoff` command signs a release off.
 
 ## Closed and open
 
@@ -117,12 +120,13 @@ Closed:
 
 Open:
 
-- Release 1.2, the 1.1 GHz grade. The bench runs at any core period
-  (run 015) and is to be locked before any RTL change for the grade. The
-  grade's constraint set, flow configuration, sign-off configuration and make
-  targets are in the tree, and the budget is derived from the trial (run
-  014). The clean pass (run 017) misses hold at FF by 4.4 ps on one scan hop.
-  Closure and the release are still to come.
+- Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
+  015) and is locked. The grade's constraint set, flow configuration with
+  its repair on the extracted layout, sign-off configuration and make
+  targets are in the tree, and the budget and the loss from the tree stage
+  to sign-off are derived per class (runs 014 and 018). A trial passes
+  sign-off (run 018, trial 4). The clean runs at one commit, the views
+  comparison with release 1.1 and the release run are still to come.
 
 Noticed and left alone (the MBD release notes give the cause and the figures
 of each):
@@ -147,6 +151,22 @@ of each):
 - Run 013 built release 1.1 at 825b5ab inside a `make signoff` that started
   at 5698fff, and that clone did not run `make signoff` again from its start
   at one commit.
+- The locked bench has three known weaknesses at the grade. Its `arm_phase`
+  run misses one of the eight row phases on about 1 seed in 1,000 (also at
+  1.0 ns). At 908 ps a `clk_fab` edge can come 1 ps from a `clk_core` edge,
+  which holds in zero-delay simulation, and no gate-level simulation with
+  delays was run at that period. The random run has no directed check of
+  its own.
+- In the grade's trial 4, hold at FF is +0.6 ps on the scan input
+  `scan_in[9]`, after the repair had it at +5 ps before the second route.
+- Release 1.1's held-wire routing script lets a held net go in its second
+  round, and the router then stopped on that net's restored guides
+  (DRT-0218) in two of the grade's trials. The script is release 1.1's and
+  was not changed, so the grade routes the whole layout again.
+- The grade's view session runs release 1.0's session script with its first
+  line swapped for the grade's setup, and stops if that line is not found
+  exactly once. That guard was seen to stop on a broken copy, but it has no
+  bad case in `tests/cases/`.
 
 ## Use
 
@@ -168,7 +188,9 @@ of each):
 | `make grade-place` | release 1.1's sources patched into `build/mbd_1100mhz/src` with `clk_core` at 908 ps, and the grade's flow through placement into `build/mbd_1100mhz/` |
 | `make grade-early` | `signoff run signoff/mbd_1100mhz.toml --early` on the grade's placed database |
 | `make grade-check-floorplan` | holds the grade's placed database to the floorplan and scan targets |
-| `make signoff-1100mhz` | builds the 1.1 GHz grade alone from synthesis to GDS and signs it off: its sign-off run, with release 1.0's floorplan for the pin comparison, and every layout check with its bad case on its layout (target name with `-1100mhz`) |
+| `make grade-repair`, `make grade-final` | the grade's repair on the extracted layout after detailed routing, and its final stage, into `build/mbd_1100mhz/` (`GRADE=` another folder) |
+| `make bench-variants-1100mhz` | release 1.1's bench variants with the grade's sources, judged at 908 ps |
+| `make signoff-1100mhz` | builds the 1.1 GHz grade alone from synthesis to GDS and signs it off: its sign-off run, with release 1.0's floorplan for the pin comparison, every layout check with its bad case on its layout (target name with `-1100mhz`) and the bench variants at 908 ps |
 | `make compare-views-1100mhz` | the grade's views against release 1.1's; the abstract must be the same |
 
 The project needs the machine's `signoff` command, which is its sign-off.
@@ -189,7 +211,7 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 | `constraints/` | the SDC by mode (`func`, `shift`) and the flow's own |
 | `constraints_1100mhz/` | the 1.1 GHz grade's own constraint set, with `clk_core` at 908 ps |
 | `flow/` | the flow: ORFS settings and our hook scripts by stage |
-| `flow_1100mhz/` | the 1.1 GHz grade's flow configuration: release 1.0's settings with the grade's constraints and clock, its design description and its views setup |
+| `flow_1100mhz/` | the 1.1 GHz grade's flow configuration: release 1.0's settings with the grade's constraints and clock, its repair on the extracted layout, its design description and its views setup |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | the sign-off configurations, their locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
