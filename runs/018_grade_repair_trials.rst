@@ -121,8 +121,24 @@ the layout:
      - 50,588, 6,851.0 um2
      - 50,539, 6,846.4 um2
 
-The views, model check, scan and reset simulations were not run on trial
-4's layout.
+On trial 4's layout the views, the model check (every port group within 5
+ps of flat timing at SS and FF), scan shift through all 17 chains, the
+four-state reset simulation and the floorplan check passed, and each bad
+case of the views, scan shift and reset simulation failed with its text.
+The model check's bad cases were not run. ``scripts/compare_views`` against
+the working tree's release 1.1 views (not a numbered run) found the same
+abstract (510 pins, 45 obstruction lines) and the same set of arcs. The
+largest arc changes are -193.4 ps on ``scan_out[15]``'s output transition
+at SS and -54.3 ps on ``dsc_queue[5]``'s setup at FF.
+
+``doc/layout_1100mhz_repair.png`` is trial 4's layout, drawn by
+``scripts/layout_picture.py --start`` against run 017's. The 49 cells that
+it marks as new are the repair's slew, setup and hold buffers, spread over
+the topk table, the register file and the ingest columns.
+
+CI from a fresh clone of commit 62adffd (the committed stage and these
+records) passed 5 of 5 in 14 min 37 s while trial 4's checks ran beside
+it.
 
 The release 1.1 bench variants ran at 908 ps in the working tree with the
 grade's sources (``scripts/bench_variants --grade``): 10 of 10 caught in 721

@@ -50,9 +50,9 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 | signal slew | 320 ps | no pin over (run 011) | sign-off passed (run 013) | no pin over, worst 296.4 ps at FF (run 018, trial 4) |
 | static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 011) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (runs 017 and 018) |
 | router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 011) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 018, trial 4) |
-| scan shift | every chain | 17 of 17 chains (run 011) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 017) |
-| reset to known outputs | both resets, and each alone | pass (run 011) | pass (run 013) | pass (run 017) |
-| boundary models against flat timing | within 5 ps | within 2.1 ps at SS and FF (run 011) | pass (run 013) | pass (run 017) |
+| scan shift | every chain | 17 of 17 chains (run 011) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 018, trial 4) |
+| reset to known outputs | both resets, and each alone | pass (run 011) | pass (run 013) | pass (run 018, trial 4) |
+| boundary models against flat timing | within 5 ps | within 2.1 ps at SS and FF (run 011) | pass (run 013) | within 5 ps (run 018, trial 4) |
 | power at TT, workload run | estimate, no limit | 192.2 mW, 174.8 mW of it in the macros (run 011) | 192.5 mW (run 013) | 209.6 mW (run 017) |
 | final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items (run 013) | 6 of 6 items (run 017) |
 | bad register files caught by the bench | every one | not applicable | 10 of 10 (run 013) | 10 of 10 at 908 ps (run 018, working tree) |
@@ -60,7 +60,7 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 | cells added to the released layout | at most 418 | not applicable | 273 (run 013) | not applicable |
 | released cells moved or removed | 0 | not applicable | 0 and 0 (run 013) | not applicable |
 | nets routed again | at most 1,558 (3%) | not applicable | 413 (run 013) | not applicable |
-| abstract against release 1.0 | the same | not applicable | the same, 510 pins; arcs move at most +9.7 ps at SS and -8.3 ps at FF (run 013) | the same as release 1.1's, 510 pins, on run 016's layout; not run on run 017's |
+| abstract against release 1.0 | the same | not applicable | the same, 510 pins; arcs move at most +9.7 ps at SS and -8.3 ps at FF (run 013) | the same as the working tree's release 1.1 views, 510 pins; arcs move at most -193.4 ps (a scan output's transition) at SS and -54.3 ps at FF (run 018, trial 4) |
 
 ## Status
 
@@ -203,7 +203,7 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 
 | folder | contents |
 |---|---|
-| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0 and 1.1 and of the grade's run 017 |
+| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0 and 1.1 and of the grade's runs 017 and 018 |
 | `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing) and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
