@@ -150,8 +150,8 @@ Changes that followed
 - Trial 1 to 2: the nets near new cells are found from their wires' M1 and
   M2 shapes instead of their guides, and the small nets on every cell that
   a released net reaches are released as well
-  (``flow_1100mhz/release_nets.py``). Round 2 of the held-wire script is not
-  reached any more.
+  (``flow_1100mhz/release_nets.py`` at commit 5af6457). Trial 2 then ended
+  in round 1.
 - Trial 2 to 3: the repair's slew margin is the grade's 25%, as at
   placement and global route, instead of release 1.0's 15%.
 - Trial 3 to 4: every signal net is routed again, since the held-wire
