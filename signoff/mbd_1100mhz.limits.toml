@@ -2,9 +2,8 @@
 # with clk_core at 908 ps (1.101 GHz) in the functional mode, a whole number of picoseconds in each half period
 kind = "block"
 kit = "asap7"
-# Size: a ceiling at twice the estimate of about 50,000 cells, because synthesis settings alone move
-# the count by half; the estimate itself is compared with the synthesized count in the README
-cells = 100000
+# Size: the specification's estimate of about 50,000 cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0               # on each rail
