@@ -162,8 +162,8 @@ edge at which it is sampled high.
        transfer in its data phase is dropped. A transfer in the first cycle
        after the release is taken.
    * - both together
-     - As both. The two request toggles also return to 0, which happens only
-       while each domain sees the other in reset.
+     - As both. The request and acknowledge toggles also return to 0, as
+       below.
 
 A reset of one domain alone leaves the other domain running, and no request
 is lost or repeated by it:
@@ -178,14 +178,30 @@ is lost or repeated by it:
 * Each side's edge detector follows the other side's toggle while either
   domain is in reset, so no stale toggle is taken as a request or an
   acknowledge once both are out of reset.
+* Each side returns its toggle to 0 only while it sees the other domain in
+  reset too, and only once the other side is sure to see the reset that
+  covers the change: the fab side at the third and each later ``clk_fab``
+  edge at which it samples ``ahb_hresetn`` low, and the core once its core
+  reset has been active for six ``clk_core`` cycles. Both waits hold for any
+  phase between the clocks, a wire of up to 1 ns from either reset pin to
+  its synchronizer, and a first synchronizer stage that resolves a cycle
+  late. So the change of a toggle in reset is never taken as a request or
+  an acknowledge.
 
 The minimum length of each reset is 8 ``clk_fab`` cycles (20 ns), whether it
-is asserted alone or with the other. It covers the worst case, which is a
+is asserted alone or with the other. It covers the two worst cases. One is a
 toggle already in flight when the reset is seen: one cycle of sampling
 uncertainty and two synchronizer stages for the reset to be seen, then two
 stages for the toggle to arrive and be absorbed by the edge detector that is
 following it, and one cycle for the ERROR response to start, which is 6
-``clk_fab`` cycles at most. A shorter reset is outside this specification.
+``clk_fab`` cycles at most. The other is the return of the acknowledge toggle
+to 0 in a core reset: the core sees its reset at most 1 ns and 3 ``clk_core``
+cycles after ``rst_core_n`` falls and changes the toggle 6 cycles later, and
+the change reaches the fab side's detector at most 1 ns and 3 ``clk_fab``
+cycles after that, 18.5 ns after the pin falls with ``clk_core`` at 1.0 ns.
+The fab side sees the core in reset until at least one ``clk_fab`` cycle
+after the pin rises, so a reset of 16 ns would do. A shorter reset than 20 ns
+is outside this specification.
 
 At power-up both resets must be asserted, ``ahb_hresetn`` no later than
 ``rst_core_n``, and held together for the minimum length. ``ahb_hresetn`` is
@@ -321,11 +337,15 @@ only at the first row with index 0 whose stage 4 falls in the armed state.
 From that row on (``STATUS.started``), rows are written to the ring and can
 trigger.
 
-A *sweep* is a run of rows 0 to 7 in order. Cycles without a row do not break
-a sweep, but any other row index than the next one does. A sweep's rows are
+A *sweep* is a run of rows with different indices, in any order. Cycles
+without a row do not break a sweep, but a row whose index the sweep already
+holds does, and starts the next sweep. A sweep is *whole* when it holds all
+eight indices; the row that makes it whole ends it, and the next row starts
+the next sweep. So rows that come in the same order in every 8 form a whole
+sweep of every 8 rows from the start of the window. A sweep's rows are
 written into the ring slot at the sample pointer (128 slots, pointer 0 after
-the arm). A whole sweep, ended by its row 7, becomes a *sample* if it is
-kept: the pointer then moves to the next slot (modulo 128) and the valid
+the arm), each row at its own index. A whole sweep becomes a *sample* if it
+is kept: the pointer then moves to the next slot (modulo 128) and the valid
 sample count rises by one, up to 128. An incomplete sweep is never a sample,
 except the trigger sweep below, and its slot is written over by the next
 sweep.
@@ -352,11 +372,12 @@ post-trigger, and the trigger queue, the trigger row and the trigger sample
 next arm.
 
 The trigger sweep is the sweep that holds the trigger row: the run of rows
-in order, written into the trigger slot, that contains it. Its row mask has a
-bit set for each row of that run. The trigger sweep is always kept, and it is
-closed as the trigger sample at whichever comes first:
+with different indices, written into the trigger slot, that contains it. Its
+row mask has a bit set for the index of each row of that run. The trigger
+sweep is always kept, and it is closed as the trigger sample at whichever
+comes first:
 
-* its row 7, or
+* the row that makes it whole, or
 * the next row that breaks it, which then starts a new sweep in the next slot.
 
 Closing it moves the pointer and counts a sample like any kept sweep, and

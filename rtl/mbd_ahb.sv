@@ -2,9 +2,10 @@
 // A word transfer is held in address, direction and write data registers while a request toggle
 // crosses to the core, which performs it in the one cycle in which its edge detector sees the
 // new toggle and answers with an acknowledge toggle. Each side resets its toggle only while it
-// sees the other side in reset too, and its detector follows the other toggle in every cycle, so
-// a reset of one domain alone neither repeats nor invents a request. The fab side answers ERROR
-// for a bad access and for any transfer pending or taken while it sees the core in reset.
+// sees the other side in reset too, and only once the other side is sure to see the reset that
+// covers the change, and its detector follows the other toggle in every cycle, so a reset of one
+// domain alone neither repeats nor invents a request. The fab side answers ERROR for a bad access
+// and for any transfer pending or taken while it sees the core in reset.
 module mbd_ahb (
   // Fab side
   input  logic        clk_fab,
@@ -52,11 +53,15 @@ module mbd_ahb (
   logic        acknowledge_seen;
   logic        acknowledge;
   logic        irq_sync;
+  logic [1:0]  fab_reset_history;
+  logic        request_clear;
 
   logic        request_sync;
   logic        request_seen;
   logic        acknowledge_toggle;
   logic [31:0] holding;
+  logic [4:0]  core_reset_history;
+  logic        acknowledge_clear;
 
   // Fab: address phase
   assign take = ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -142,9 +147,20 @@ module mbd_ahb (
     end
   end
 
-  // Fab: request toggle, cleared only while both domains are in reset
+  // Fab: request toggle, cleared only while both domains are in reset, and only from the third fab
+  // edge of the AHB reset on. By then the core sees that reset (S2 of its clk_core synchronizer) for
+  // any clock phase, a wire of up to 1 ns to the synchronizer and a first stage that resolves a cycle
+  // late, so the change is never performed. The core reset needs no wait of its own here: the fab side
+  // acts on it one fab edge after its own S2, at least 5 ns after the pin falls, when the core is in
+  // reset already.
   always_ff @(posedge clk_fab) begin
-    if (fab_reset && core_reset_seen) begin
+    fab_reset_history <= {fab_reset_history[0], fab_reset};
+  end
+
+  assign request_clear = fab_reset && fab_reset_history == 2'b11 && core_reset_seen;
+
+  always_ff @(posedge clk_fab) begin
+    if (request_clear) begin
       request_toggle <= 1'b0;
     end else if (!fab_reset && !take && phase == PHASE_SEND && !core_reset_seen) begin
       request_toggle <= !request_toggle;
@@ -179,9 +195,19 @@ module mbd_ahb (
 
   assign perform = request_sync != request_seen && !core_reset && !fab_reset_seen;
 
-  // Core: acknowledge toggle, cleared only while both domains are in reset
+  // Core: acknowledge toggle, cleared only while both domains are in reset, and only once the core
+  // reset has been active for six core cycles. By then the fab side sees the core reset (S2 of its
+  // clk_fab synchronizer) for any clock phase, a wire of up to 1 ns to the synchronizer and a first
+  // stage that resolves a cycle late, so the change is never taken as an acknowledge. The AHB reset
+  // needs no such wait here: the fab side takes it from the pin.
   always_ff @(posedge clk_core) begin
-    if (core_reset && fab_reset_seen) begin
+    core_reset_history <= {core_reset_history[3:0], core_reset};
+  end
+
+  assign acknowledge_clear = core_reset && core_reset_history == 5'b11111 && fab_reset_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (acknowledge_clear) begin
       acknowledge_toggle <= 1'b0;
     end else if (perform) begin
       acknowledge_toggle <= !acknowledge_toggle;

@@ -1,8 +1,10 @@
-// Every row of the window is written into the slot at the sample pointer, and the pointer moves
-// on when a sweep closes as a kept sample: a whole sweep at decimation phase 0, or the trigger
-// sweep at its row 7 or at the row that breaks it. Because the write happens at the edge that
-// also decides the previous row, the stage 3 row takes its slot from the stage 4 outcome in the
-// same cycle. After the freeze the single port serves the export's reads instead.
+// Every row of the window is written into the slot at the sample pointer, at its own index, and
+// the pointer moves on when a sweep closes as a kept sample: a whole sweep (all eight indices) at
+// decimation phase 0, or the trigger sweep when it becomes whole or at the row that breaks it. A
+// sweep is a run of rows with different indices, so a row whose index the run already holds
+// breaks it. Because the write happens at the edge that also decides the previous row, the stage 3
+// row takes its slot from the stage 4 outcome in the same cycle. After the freeze the single port
+// serves the export's reads instead.
 module mbd_ring
   import mbd_pkg::*;
 (
@@ -40,7 +42,6 @@ module mbd_ring
   output logic [63:0]  ring_read_data
 );
 
-  logic [2:0]  last_row;
   logic [7:0]  run_mask;
   logic [5:0]  phase;
   logic        trigger_open;
@@ -53,7 +54,7 @@ module mbd_ring
   logic        whole_sweep;
   logic        decimated_sweep;
   logic        trigger_open_next;
-  logic [2:0]  last_row_next;
+  logic [7:0]  run_mask_next;
 
   logic        write_continuing;
   logic        write_break;
@@ -62,7 +63,7 @@ module mbd_ring
 
   // Stage 4 sweep tracking
   // The stage 4 row's continuation flag is the one it got at stage 3 for its write address,
-  // which keeps the row compare off the path into the macro input registers.
+  // which keeps the mask lookup off the path into the macro input registers.
   always_ff @(posedge clk) begin
     if (reset) begin
       continuing <= 1'b0;
@@ -72,31 +73,27 @@ module mbd_ring
   end
 
   assign row_mask = continuing ? run_mask | (8'd1 << stage4_row) : 8'd1 << stage4_row;
-  assign last_in_sweep = stage4_row == 3'd7;
+  assign last_in_sweep = row_mask == 8'hFF;
 
   assign trigger_break = in_window && trigger_open && !continuing;
   assign trigger_end = in_window && last_in_sweep && (grant || (trigger_open && continuing));
   assign trigger_closed = trigger_break || trigger_end;
   assign closed_mask = trigger_break ? run_mask : row_mask;
 
-  assign whole_sweep = in_window && continuing && last_in_sweep && run_mask[0];
+  assign whole_sweep = in_window && last_in_sweep;
   assign decimated_sweep = whole_sweep && !trigger_open && !grant;
   assign sample_closed = trigger_closed || (decimated_sweep && phase == 6'd0);
 
   assign trigger_open_next = in_window ? (trigger_open && !trigger_closed) || (grant && !last_in_sweep) : trigger_open;
-  assign last_row_next = in_window ? stage4_row : last_row;
+  assign run_mask_next = in_window ? row_mask : run_mask;
 
   always_ff @(posedge clk) begin
     if (reset || arm) begin
-      last_row <= 3'd0;
       run_mask <= 8'd0;
       trigger_open <= 1'b0;
     end else begin
-      last_row <= last_row_next;
+      run_mask <= run_mask_next;
       trigger_open <= trigger_open_next;
-      if (in_window) begin
-        run_mask <= row_mask;
-      end
     end
   end
 
@@ -126,7 +123,8 @@ module mbd_ring
   // Write of the stage 3 row
   // A row that breaks the open trigger sweep starts the next slot. When POST is 0 that row
   // also freezes the window, and it is dropped so that it cannot land on the oldest sample.
-  assign write_continuing = stage3_row != 3'd0 && stage3_row == last_row_next + 3'd1;
+  // A stage 3 row continues the run unless the stage 4 row made it whole or already holds its index.
+  assign write_continuing = run_mask_next != 8'hFF && !run_mask_next[stage3_row];
   assign write_break = trigger_open_next && !write_continuing;
   assign write_slot = sample_closed || write_break ? sample_pointer + 7'd1 : sample_pointer;
   assign write = stage3_valid && (window_next || (armed_next && stage3_row == 3'd0)) && !(write_break && window_post == 7'd0);
