@@ -215,8 +215,8 @@ Register map
 
 The registers live in the core domain. Only word accesses are supported
 (``ahb_hsize`` = 2 and ``ahb_haddr[1:0]`` = 0). Any other access gets the
-ERROR response and has no effect. Addresses not listed read as 0 and ignore
-writes, with an OKAY response.
+ERROR response and has no effect. Addresses and bits not listed read as 0 and
+ignore writes, with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,8 @@ writes, with an OKAY response.
      - ``TRIG_INFO``
      - RO
      - [6:0] trigger queue, [10:8] trigger row, [22:16] trigger sample, [31:24]
-       trigger row mask
+       trigger row mask (while the trigger sweep is open, the rows written
+       into it so far)
    * - 0x01C
      - ``LOG_INFO``
      - RO
@@ -271,8 +272,7 @@ writes, with an OKAY response.
    * - 0x100 + 4\ *n*
      - ``MAP``\ [\ *n*\ ], *n* = 0..15
      - RW
-     - profile of queue 8\ *n*\ +\ *j* in bits [4\ *j*\ +2:4\ *j*]; the other
-       bits read as 0
+     - profile of queue 8\ *n*\ +\ *j* in bits [4\ *j*\ +2:4\ *j*]
    * - 0x200 + 4\ *p*
      - ``THRESH``\ [\ *p*\ ], *p* = 0..7
      - RW
@@ -285,8 +285,8 @@ writes, with an OKAY response.
 All registers reset to 0 on the core reset. The state codes are 0 idle,
 1 clearing, 2 armed, 3 post-trigger, 4 frozen (export running) and 5 done.
 ``STATUS.started`` is 1 from the row that starts the window until the next
-arm or disarm. ``TRIG_INFO`` and ``LOG_INFO`` keep the last window's values
-until the next arm clears them.
+arm or disarm. ``TRIG_INFO``, ``LOG_INFO`` and ``STATUS.valid`` keep the last
+window's values until the next arm clears them.
 
 A write lands in the core cycle in which the core performs it (see the AHB
 section), and the register has its new value from the next cycle. Writing 1
@@ -391,6 +391,10 @@ trigger sample is closed, or at the closing of the trigger sample itself when
 and the frame is sent. When the trigger sample is closed by a row that breaks
 it and this closing is also the freeze, that row is not written either, since
 the next slot holds the oldest exported sample. The hysteresis bits keep following the rows.
+
+A trigger on the row that makes its sweep whole, with ``POST`` 0, closes the
+window at the grant edge, so the state goes from armed to frozen and no
+descriptor is counted.
 
 Descriptors and the contributor table
 -------------------------------------
@@ -560,9 +564,12 @@ Where requests meet
 * An arm and a trigger cannot meet, since an arm is taken only in idle or
   done.
 * A disarm in the same cycle as a trigger grant or a freeze: the disarm wins
-  and the state is idle from the next cycle. No frame is sent. ``TRIG_INFO`` and
-  the trigger and frozen bits of ``IRQ_STATUS`` still record the grant or
-  freeze.
+  and the state is idle from the next cycle. No frame is sent. ``TRIG_INFO``,
+  the arbiter pointer and the trigger and frozen bits of ``IRQ_STATUS`` still
+  record the grant or freeze.
+* A disarm at a row's decision edge: a sample that the row closes still
+  counts in ``STATUS.valid``, and ``STATUS.started`` reads 0 from the next
+  cycle.
 * A configuration write and a row at the lookup stage in the same cycle: the
   row uses the old value.
 * An ``IRQ_STATUS`` clear and the event that sets the bit in the same cycle:
