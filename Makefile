@@ -312,6 +312,25 @@ compare-views-eco1-bad: views views-eco1
 	@grep "FAIL pin irq differs" $(ECO1)/reports/compare_views_bad.log
 	@echo "compare-views-eco1-bad: failed as expected"
 
+# The AHB bridge through resets of either domain, with slow reset and toggle wires and late synchronizer
+# stages; each bad case must fail with the text its case names
+.PHONY: ahb-reset-race ahb-reset-race-bad
+ahb-reset-race:
+	scripts/ahb_reset_race --work $(WORK)/ahb_reset_race
+
+ahb-reset-race-bad:
+	@mkdir -p $(WORK)
+	@for case in tests/cases/ahb_reset_race_*.sed; do \
+		name=$$(basename $$case .sed); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		[ -n "$$expect" ] || { echo "$$case: no expected text" >&2; exit 1; }; \
+		if scripts/ahb_reset_race --patch $$case --work $(WORK)/$$name > $(WORK)/$$name.log 2>&1; then \
+			echo "$$case: a bad bridge passed" >&2; exit 1; fi; \
+		grep -qF "$$expect" $(WORK)/$$name.log || \
+			{ echo "$$case: failed without $$expect, see $(WORK)/$$name.log" >&2; exit 1; }; \
+		echo "$$case: failed with $$expect"; \
+	done
+
 # A release run adds SIGNOFF_ARGS=--record, whose figures runs/signoff.csv then keeps
 SIGNOFF_ARGS ?=
 
@@ -324,7 +343,8 @@ signoff-run-eco1: eco1-final
 	signoff run signoff/mbd_eco1.toml -j 8 $(SIGNOFF_ARGS)
 
 # Release 1.0 and then release 1.1, each with its sign-off run and every project check, each run to its end
-SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad mutant-proof mutant-proof-bad $(LAYOUT_CHECKS) \
+SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad mutant-proof mutant-proof-bad ahb-reset-race ahb-reset-race-bad \
+	$(LAYOUT_CHECKS) \
 	signoff-run-eco1 frame-count-proof frame-count-proof-bad bench-variants bench-variants-bad \
 	$(addsuffix -eco1,$(LAYOUT_CHECKS)) compare-views-eco1 compare-views-eco1-bad
 

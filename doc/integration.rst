@@ -185,7 +185,8 @@ synchronizer on ``clk_core`` to make the core reset, and another on
 must be released in step with ``clk_fab`` as AHB does, and it also passes a
 two-stage synchronizer on ``clk_core``. The register request and acknowledge
 toggles between the two domains are cleared only while each side sees the
-other in reset (the MBD design review, row D1).
+other in reset, and only once the other side is sure to see the reset that
+covers the change (the MBD design review, rows D1 and D11).
 
 At power-up the chip must do the following:
 
@@ -208,7 +209,9 @@ The minimum length of each reset is 8 ``clk_fab`` cycles (20 ns), whether it
 is asserted alone or with the other (the MBD interface document, section
 Resets). The core reset itself becomes active at the second ``clk_core`` edge
 that samples the pin low, but a request toggle already in flight takes up to 6
-``clk_fab`` cycles to be seen and absorbed, and 8 covers that. The reset
+``clk_fab`` cycles to be seen and absorbed, and the acknowledge toggle that the
+core clears in its reset reaches the AHB side up to 18.5 ns after
+``rst_core_n`` falls. 8 cycles cover both. The reset
 simulation held ``rst_core_n`` low for 21 ``clk_core`` edges (8 ``clk_fab``
 edges) and ``ahb_hresetn`` for 9 ``clk_fab`` edges.
 

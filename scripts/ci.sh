@@ -35,6 +35,11 @@ function_1100mhz_job=$!
     echo "flow_1100mhz: all steps done in $(( $(date +%s) - start )) s"; } > build/ci/flow_1100mhz.log 2>&1 &
 flow_1100mhz_job=$!
 
+# The AHB bridge through resets of either domain, with its bad cases
+{ make --no-print-directory ahb-reset-race && make --no-print-directory ahb-reset-race-bad; } \
+    > build/ci/ahb_reset_race.log 2>&1 &
+ahb_reset_race_job=$!
+
 passed=0
 failed=0
 wait $function_job
@@ -47,8 +52,10 @@ wait $function_1100mhz_job
 function_1100mhz_status=$?
 wait $flow_1100mhz_job
 flow_1100mhz_status=$?
+wait $ahb_reset_race_job
+ahb_reset_race_status=$?
 
-for step in function function_eco1 flow function_1100mhz flow_1100mhz; do
+for step in function function_eco1 flow function_1100mhz flow_1100mhz ahb_reset_race; do
     status_name=${step}_status
     echo "== $step"
     tail -n 25 build/ci/$step.log
