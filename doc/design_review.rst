@@ -42,7 +42,7 @@ faults that we found while writing the specification and the RTL.
      - An arm landing on row 5 let rows 0 to 4 of the slot keep old
        contents, yet the slot was exported.
      - The window starts on the next row 0 at stage 4, and a slot is a sample
-       only once rows 0 to 7 are written in order.
+       only once a whole sweep, all eight row indices, is written into it.
      - Bench ``test=arm_phase``: an arm at each row phase with idle cycles
        and a row out of sequence; garbage written before the arm never
        appears. Four-state run: no X on ``exp_data``.
@@ -158,7 +158,7 @@ faults that we found while writing the specification and the RTL.
      - The toggles are reset only while each side sees the other in reset,
        which power-up always gives, and the detectors carry no reset.
      - Bench ``test=reset_both`` and ``test=reset_ahb``; the four-state
-       reset simulation (not written yet).
+       reset simulation (``scripts/reset_sim``).
    * - D2
      - medium
      - The end of the frame took ``exp_ready`` from the east pin straight
@@ -234,6 +234,35 @@ faults that we found while writing the specification and the RTL.
        the late one with ``-max`` and the early one with ``-min``.
      - ``scripts/model_check`` with a bad case that holds the late arcs in
        the early model; run 011: every port group within 2.1 ps of flat timing.
+   * - D10
+     - high
+     - Rows that cover all queues every 8 rows in another order than 0 to 7
+       (0, 2, 4, 6, 1, 3, 5, 7, say) never formed a whole sweep. The trigger
+       was granted, and the block then stayed in post-trigger with one
+       valid sample and sent no frame.
+     - A sweep is a run of rows with different indices. A row whose index
+       the run holds breaks it, and the row that fills the index mask ends
+       it as a whole sweep.
+     - Bench ``test=broken_sweep``, which ends with the row order test:
+       three fixed orders other than 0 to 7 and a change of order within a
+       window, at ``POST`` 0, 3 and 127 and ``DECIM`` 0 to 2, frames against
+       the model and against the rule.
+   * - D11
+     - high
+     - An AHB reset asserted just after a core reset ended: the fab side,
+       still seeing the core in reset, cleared the request toggle, and the
+       core saw the change one cycle before its own copy of the AHB reset
+       and performed the last write again. 0.95 ns of wire on the pin's way
+       to its ``clk_core`` synchronizer was enough. The acknowledge toggle
+       had the mirror case at a core reset that starts as an AHB reset ends.
+     - The fab side clears the request toggle only from the third
+       ``clk_fab`` edge of the AHB reset, and the core clears the
+       acknowledge toggle only after six cycles of core reset, so the other
+       side always sees the reset first (wire up to 1 ns, a first stage a
+       cycle late).
+     - ``make ahb-reset-race``: the bridge with delays on each reset's way
+       to its synchronizers and a late first stage, with a bad case for
+       each wait.
 
 
 Release 1.1

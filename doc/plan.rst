@@ -68,8 +68,8 @@ the ring's slice channels, where it also serves as the repeater for the
 
 The one loop in the row path is between consecutive rows: the write address
 of row *k*\ +1 is registered at the edge at which row *k* is decided, and it
-depends on that decision (a trigger on row 7 forces the sweep to be kept and
-moves the pointer). The pointer logic therefore works on the next state of
+depends on that decision (a trigger on the row that makes its sweep whole
+forces the sweep to be kept and moves the pointer). The pointer logic therefore works on the next state of
 the sweep tracker, and we keep the arbiter output off that path by using the
 OR of the eligible crossings, which already decides whether a trigger
 happens.

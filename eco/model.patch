@@ -18,7 +18,7 @@
    logic [3:0]  irq_status;
    logic [3:0]  irq_enable;
    logic [31:0] map_reg [16];
-@@ -183,9 +187,9 @@
+@@ -181,9 +185,9 @@
      logic [31:0] value;
      value = '0;
      if (addr == ADDR_ID) begin
@@ -30,7 +30,7 @@
      end else if (addr == ADDR_STATUS) begin
        value = {16'd0, 8'(valid_samples), 4'd0, started, state};
      end else if (addr == ADDR_IRQ_STATUS) begin
-@@ -196,6 +200,8 @@
+@@ -194,6 +198,8 @@
        value = {trig_mask, 1'b0, trig_slot, 5'd0, trig_row, 1'b0, trig_queue};
      end else if (addr == ADDR_LOG_INFO) begin
        value = {16'(dropped), 6'd0, 10'(log_count)};
@@ -39,7 +39,7 @@
      end else if (addr >= 12'h100 && addr < 12'h140) begin
        value = map_reg[addr[5:2]];
      end else if (addr >= 12'h200 && addr < 12'h220) begin
-@@ -238,6 +244,9 @@
+@@ -236,6 +242,9 @@
      started = 1'b0;
      config_decim = '0;
      config_post = '0;
@@ -49,7 +49,7 @@
      irq_status = '0;
      irq_enable = '0;
      for (int n = 0; n < 16; n++) begin
-@@ -281,9 +290,9 @@
+@@ -279,9 +288,9 @@
    endtask
  
    // Arm, which copies the configuration and clears the window
@@ -62,7 +62,7 @@
      trig_queue = '0;
      trig_row = '0;
      trig_slot = '0;
-@@ -484,6 +493,9 @@
+@@ -480,6 +489,9 @@
      logic fab_reset_seen;
      logic perform;
      logic [2:0] state_now;
@@ -72,7 +72,7 @@
      logic [3:0] irq_status_now;
      logic [3:0] irq_enable_now;
      logic [3:0] irq_set;
-@@ -526,6 +538,9 @@
+@@ -522,6 +534,9 @@
        exp_data <= '0;
      end else begin
        state_now = state;
@@ -82,7 +82,7 @@
        irq_status_now = irq_status;
        irq_enable_now = irq_enable;
        irq_set = '0;
-@@ -649,6 +664,7 @@
+@@ -645,6 +660,7 @@
            ADDR_CONFIG: begin
              config_decim = request_wdata[5:0];
              config_post = request_wdata[14:8];
@@ -90,7 +90,7 @@
            end
            ADDR_IRQ_STATUS: irq_clear = request_wdata[3:0];
            ADDR_IRQ_ENABLE: irq_enable = request_wdata[3:0];
-@@ -684,12 +700,19 @@
+@@ -680,12 +696,19 @@
          FROZEN: begin
            if (done_event) begin
              state = DONE;

@@ -20,7 +20,7 @@
  
 --- a/tb/mbd_tb_runs.svh
 +++ b/tb/mbd_tb_runs.svh
-@@ -187,6 +187,107 @@
+@@ -188,6 +188,107 @@
      expect_read(REG_TRIG_INFO, {8'hFF, 1'b0, 7'(h.slot), 5'd0, 3'd3, 1'b0, 7'(trigger_queue)}, 32'hFFFF_FFFF,
                  "TRIG_INFO after the workload");
      expect_read(REG_IRQ_STATUS, 32'hF, 32'hFFFF_FFFF, "IRQ_STATUS after the workload");
@@ -128,7 +128,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -878,7 +979,7 @@
+@@ -1276,7 +1377,7 @@
      repeat (4) @(negedge clk_fab);
      bus_time = $realtime;
      bus_access(1'b0, REG_ID, 3'd2, 32'd0, data, error);
@@ -137,7 +137,7 @@
        fail($sformatf("test mode, rst_core_n high: ID read gave error %0d and %h", error, data));
      end
      value = config_value(1 + below(63), 1 + below(127));
-@@ -1051,7 +1152,7 @@
+@@ -1449,7 +1550,7 @@
    // ------------------------------------------------------------------
  
    task automatic check_reset_values(string what);
@@ -146,7 +146,7 @@
      expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {what, " CTRL"});
      expect_read(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, {what, " CONFIG"});
      expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, {what, " STATUS"});
-@@ -1059,6 +1160,7 @@
+@@ -1457,6 +1558,7 @@
      expect_read(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {what, " IRQ_ENABLE"});
      expect_read(REG_TRIG_INFO, 32'h0, 32'hFFFF_FFFF, {what, " TRIG_INFO"});
      expect_read(REG_LOG_INFO, 32'h0, 32'hFFFF_FFFF, {what, " LOG_INFO"});
@@ -154,7 +154,7 @@
      for (int n = 0; n < 16; n++) begin
        expect_read(REG_MAP + 12'(4 * n), 32'h0, 32'hFFFF_FFFF, {what, " MAP"});
      end
-@@ -1131,7 +1233,7 @@
+@@ -1529,7 +1631,7 @@
      end
      for (int a = 0; a < 4096; a += 4) begin
        reg_read(12'(a), data);
@@ -163,7 +163,7 @@
          if (check_fails(data != 0)) begin
            fail($sformatf("unmapped address %h reads %h", a, data));
          end
-@@ -1149,7 +1251,8 @@
+@@ -1547,7 +1649,8 @@
      end
      value = rnd();
      reg_write(REG_CONFIG, value);
@@ -173,7 +173,7 @@
      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_read(REG_IRQ_ENABLE, 32'hF, 32'hFFFF_FFFF, "IRQ_ENABLE read back");
      reg_write(REG_PROFILE_ENABLE, 32'hFFFF_FFFF);
-@@ -1158,7 +1261,9 @@
+@@ -1556,7 +1659,9 @@
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
      reg_write(REG_TRIG_INFO, 32'hFFFF_FFFF);
      reg_write(REG_LOG_INFO, 32'hFFFF_FFFF);
@@ -184,7 +184,7 @@
      expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
      expect_read(REG_TRIG_INFO, 32'h0, 32'hFFFF_FFFF, "TRIG_INFO after a write");
  
-@@ -1208,6 +1313,24 @@
+@@ -1606,6 +1711,24 @@
      bus_access(1'b1, REG_CONFIG, 3'd2, 32'h0000_0302, data, error);
      expect_read(REG_CONFIG, 32'h0000_0302, 32'hFFFF_FFFF, "CONFIG after a write");
  
@@ -209,7 +209,7 @@
      // ARM and DISARM in every state
      configure_crossings();
      reg_write(REG_IRQ_ENABLE, 32'hF);
-@@ -1352,6 +1475,7 @@
+@@ -1750,6 +1873,7 @@
      expect_read(REG_LOG_INFO, {16'd1, 6'd0, 10'd512}, 32'hFFFF_FFFF, "LOG_INFO with one dropped descriptor");
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 4000);
@@ -217,7 +217,7 @@
      reg_write(REG_IRQ_STATUS, 32'hF);
  
      // Disarm around the grant edge and the freeze edge
-@@ -1359,6 +1483,9 @@
+@@ -1757,6 +1881,9 @@
  
      // Configuration writes while rows flow
      registers_live_config();
@@ -227,7 +227,7 @@
    endtask
  
    task automatic registers_disarm_race();
-@@ -1451,6 +1578,677 @@
+@@ -1849,6 +1976,677 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -620,7 +620,7 @@
 +
 +  // Frames at the shortest spacing. With the re-arm in done cycle D, D+129 is
 +  // the first armed cycle, so a crossing row 0 on the pins in D+125 and a
-+  // row 3 in D+126 that breaks its sweep freeze the window at the end of
++  // second row 0 in D+126 that breaks its sweep freeze the window at the end of
 +  // D+130, and the frame holds the trigger sample alone (65 beats). The
 +  // number is read after the first frame and then only after the third.
 +  task automatic registers_min_spacing(int frames_base);
@@ -644,7 +644,7 @@
 +      wait_cycle(done_cycles[f - 1] + 125, {what, ": trigger row"});
 +      drive_row(0, raise_lanes(make_row(1'b0), 16'h0010));
 +      trigger_sweep = sweep_number;
-+      drive_row(3, make_row(1'b0));
++      drive_row(0, make_row(1'b0));
 +
 +      // A plain row 0 lets the lane fall before the next trigger
 +      wait_core(20);
@@ -905,7 +905,7 @@
    // Sketch and table
    // ------------------------------------------------------------------
  
-@@ -1727,6 +2525,7 @@
+@@ -2125,6 +2923,7 @@
      end
      send_sweep(-1, 16'd0, number);
      wait_frames(frames_before + 1, 8000);

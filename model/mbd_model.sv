@@ -131,8 +131,6 @@ module mbd_model #(
   int          kept_after_trigger;
   logic        trigger_open;
   logic        run_active;
-  int          run_first;
-  int          run_last;
   logic [7:0]  run_mask;
   logic [255:0] run_rows [8];
 
@@ -340,19 +338,17 @@ module mbd_model #(
     end
     started = 1'b1;
 
-    // Sweep continuity
-    if (!(run_active && r == run_last + 1)) begin
+    // Sweep continuity: a row whose index the run already holds breaks it
+    if (!run_active || run_mask[r]) begin
       if (trigger_open) begin
         close_trigger(closed_freeze);
         freeze = closed_freeze;
       end
       run_active = 1'b1;
-      run_first = r;
       run_mask = '0;
     end
     run_rows[r] = stage_data[4];
     run_mask[r] = 1'b1;
-    run_last = r;
     if (trigger_open) begin
       trig_mask = run_mask;
     end
@@ -375,12 +371,12 @@ module mbd_model #(
       grant = 1'b1;
     end
 
-    // Sweep end
-    if (r == 7) begin
+    // Sweep end, at the row that makes the run whole
+    if (run_mask == 8'hFF) begin
       if (trigger_open) begin
         close_trigger(closed_freeze);
         freeze = freeze | closed_freeze;
-      end else if (run_first == 0) begin
+      end else begin
         if (phase == 0) begin
           commit_sample(8'hFF);
           if (state_now == POST_TRIGGER) begin

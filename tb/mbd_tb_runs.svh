@@ -35,6 +35,7 @@
       "post": test_post();
       "arm_phase": test_arm_phase();
       "broken_sweep": test_broken_sweep();
+      "sweep_order": test_sweep_order();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       "reset_both": test_reset_both();
@@ -367,6 +368,27 @@
     end
   endtask
 
+  // Cycles without a row, with index r and garbage on the row pins
+  task automatic idle_pins(int n, int r);
+    if (!at_core_negedge()) begin
+      @(negedge clk_core);
+    end
+    occ_valid = 1'b0;
+    occ_row = 3'(r);
+    occ_data = {16{GARBAGE}};
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  // Sample k of the frame against rows given one by one
+  task automatic check_sample_rows(int k, logic [255:0] rows [8], string what);
+    for (int r = 0; r < 8; r++) begin
+      if (check_fails(frame_row(k, r) !== rows[r])) begin
+        fail($sformatf("%s: sample %0d row %0d is wrong", what, k, r));
+        return;
+      end
+    end
+  endtask
+
   task automatic broken_header(header_t h, int row, int mask, int valid, string what);
     if (check_fails(h.row != row || h.mask != mask || h.valid != valid)) begin
       fail($sformatf("%s: header row %0d mask %h valid %0d, expected row %0d mask %h valid %0d", what, h.row, h.mask,
@@ -380,6 +402,8 @@
     longint later [$];
     logic [255:0] trigger_rows [8];
     logic [255:0] spare [8];
+    logic [255:0] first_rows [8];
+    logic [255:0] mixed [8];
     int frames_before;
     header_t h;
 
@@ -410,29 +434,35 @@
     check_sample(3, later[127], 8'hFF, "row 2 broken by row 0");
     send_sweeps(1, later);
 
-    // Run from row 3 after a break, trigger at row 5, broken by row 1
+    // Run of rows 0, 1, 3, 4 and 5 with the trigger at row 5, broken by row 1.
+    // Row 1 starts a run of rows 1 to 7 that the next row 0 makes whole.
     dsc_queues = '{16 * 5 + 1};
     frames_before = frames_done;
     arm(0, 1);
     wait_state(S_ARMED, 200);
     @(negedge clk_core);
     send_sweeps(3, earlier);
-    send_partial(0, 1, -1, 0, spare);
+    send_partial(0, 1, -1, 0, first_rows);
     send_partial(3, 5, 5, 1, trigger_rows);
+    trigger_rows[0] = first_rows[0];
+    trigger_rows[1] = first_rows[1];
     send_partial(1, 7, -1, 0, spare);
     send_sweeps(1, later);
     idle_core(4);
     wait_frames(frames_before + 1, 20000);
     check_frame_shape(h);
-    broken_header(h, 5, 8'h38, 5, "row 5 broken by row 1");
+    broken_header(h, 5, 8'h3B, 5, "row 5 broken by row 1");
     for (int k = 0; k < 3; k++) begin
       check_sample(k, earlier[k], 8'hFF, "row 5 broken by row 1");
     end
-    check_trigger_sample(3, trigger_rows, 8'h38, "row 5 broken by row 1");
-    check_sample(4, later[0], 8'hFF, "row 5 broken by row 1");
+    check_trigger_sample(3, trigger_rows, 8'h3B, "row 5 broken by row 1");
+    mixed = spare;
+    mixed[0] = row_store[later[0] * 8];
+    check_sample_rows(4, mixed, "row 5 broken by row 1, rows 1 to 7 made whole by row 0");
     send_sweeps(1, later);
 
-    // Trigger at row 7 of a run from row 5, closed by its own row 7
+    // Trigger at row 7 of a run of rows 0 to 3 and 5 to 7, which stays open
+    // through idle cycles until row 4 makes it whole
     dsc_queues = '{16 * 7 + 12};
     frames_before = frames_done;
     arm(63, 0);
@@ -442,11 +472,20 @@
     send_partial(0, 3, -1, 0, spare);
     send_partial(5, 7, 7, 12, trigger_rows);
     idle_core(4);
+    expect_read(REG_STATUS, {16'd0, 8'd1, 4'd0, 1'b1, 3'(S_POST)}, 32'hFFFF_FFFF, "row 7 of a run without row 4: STATUS");
+    expect_read(REG_TRIG_INFO, {8'hEF, 1'b0, 7'd1, 5'd0, 3'd7, 1'b0, 7'(16 * 7 + 12)}, 32'hFFFF_FFFF,
+                "row 7 of a run without row 4: TRIG_INFO");
+    send_partial(4, 4, -1, 0, mixed);
+    for (int r = 0; r < 4; r++) begin
+      trigger_rows[r] = spare[r];
+    end
+    trigger_rows[4] = mixed[4];
+    idle_core(4);
     wait_frames(frames_before + 1, 20000);
     check_frame_shape(h);
-    broken_header(h, 7, 8'hE0, 2, "row 7 of a run from row 5");
-    check_sample(0, earlier[0], 8'hFF, "row 7 of a run from row 5");
-    check_trigger_sample(1, trigger_rows, 8'hE0, "row 7 of a run from row 5");
+    broken_header(h, 7, 8'hFF, 2, "row 7 of a run made whole by row 4");
+    check_sample(0, earlier[0], 8'hFF, "row 7 of a run made whole by row 4");
+    check_trigger_sample(1, trigger_rows, 8'hFF, "row 7 of a run made whole by row 4");
     send_sweeps(1, later);
 
     // Full ring and POST 0, where the breaking row freezes the window and
@@ -469,7 +508,8 @@
     check_trigger_sample(127, trigger_rows, 8'h07, "full ring, POST 0, row 2 broken by row 0");
     send_sweeps(1, later);
 
-    // Trigger at row 4, then row 4 again
+    // Trigger at row 4, then row 4 again, which starts a run of rows 4 to 7
+    // that the next rows 0 to 3 make whole, so whole sweeps end at row 3 on
     dsc_queues = '{16 * 4 + 9};
     frames_before = frames_done;
     arm(63, 1);
@@ -485,7 +525,10 @@
     broken_header(h, 4, 8'h1F, 3, "row 4 repeated");
     check_sample(0, earlier[0], 8'hFF, "row 4 repeated");
     check_trigger_sample(1, trigger_rows, 8'h1F, "row 4 repeated");
-    check_sample(2, later[63], 8'hFF, "row 4 repeated");
+    for (int r = 0; r < 8; r++) begin
+      mixed[r] = row_store[(r < 4 ? later[63] : later[62]) * 8 + r];
+    end
+    check_sample_rows(2, mixed, "row 4 repeated, rows 4 to 7 and then 0 to 3");
     send_sweeps(1, later);
 
     // Trigger at row 0, idle cycles, then row 0 again
@@ -527,7 +570,38 @@
     check_trigger_sample(1, trigger_rows, 8'hFF, "idle cycles in the trigger sweep");
     send_sweeps(1, later);
 
+    // Cycles without a row, with the sweep's missing index and garbage on the
+    // row pins, end neither a sweep nor the trigger sweep
+    dsc_queues = '{16 * 2 + 3};
+    frames_before = frames_done;
+    arm(0, 1);
+    wait_state(S_ARMED, 200);
+    @(negedge clk_core);
+    send_sweeps(1, earlier);
+    send_partial(0, 6, -1, 0, first_rows);
+    idle_pins(3, 7);
+    send_partial(7, 7, -1, 0, spare);
+    mixed = first_rows;
+    mixed[7] = spare[7];
+    send_partial(0, 6, 2, 3, trigger_rows);
+    idle_pins(3, 7);
+    send_partial(7, 7, -1, 0, spare);
+    trigger_rows[7] = spare[7];
+    send_sweeps(1, later);
+    idle_core(4);
+    wait_frames(frames_before + 1, 20000);
+    check_frame_shape(h);
+    broken_header(h, 2, 8'hFF, 4, "missing index on the pins without a row");
+    check_sample(0, earlier[0], 8'hFF, "missing index on the pins without a row");
+    check_sample_rows(1, mixed, "missing index on the pins without a row");
+    check_trigger_sample(2, trigger_rows, 8'hFF, "missing index on the pins without a row");
+    check_sample(3, later[0], 8'hFF, "missing index on the pins without a row");
+    send_sweeps(1, later);
+
     hysteresis_per_row();
+
+    // Rows in fixed orders other than 0 to 7, in this run since the bench has no run to spare
+    test_sweep_order();
   endtask
 
   // With a falling threshold of 0 a raised lane stays high. The lane is raised
@@ -585,6 +659,330 @@
         drive_row(k, data);
       end
     end
+    configure_crossings();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Rows in fixed orders other than 0 to 7
+  // ------------------------------------------------------------------
+
+  // A row in every core cycle while order_on is set, with its index taken in
+  // turn from order_now. At row order_switch_at (a count of rows) the order
+  // becomes order_then, from its first index. Every occupancy is below 0x40,
+  // the first order_zero_rows rows are all 0, and at row order_raise_at lane
+  // order_raise_lane goes to 0x8000 or above. Each row is logged, and so is the
+  // model's state in each cycle.
+  bit order_on = 1'b0;
+  int order_now [8];
+  int order_then [8];
+  int order_position = 0;
+  longint order_switch_at = -1;
+  longint order_raise_at = -1;
+  int order_raise_lane = 0;
+  int order_zero_rows = 0;
+  int order_row_log [$];
+  logic [255:0] order_data_log [$];
+  longint order_cycle_log [$];
+  logic [2:0] order_state_log [longint];
+
+  typedef logic [7:0][255:0] sweep_rows_t;
+
+  function automatic logic [255:0] small_row();
+    logic [255:0] data;
+    for (int i = 0; i < 16; i++) begin
+      row_random = xorshift(row_random);
+      data[16 * i +: 16] = 16'(row_random % 32'h40);
+    end
+    return data;
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [255:0] data;
+    int n;
+    if (order_on) begin
+      order_state_log[core_cycle] = model.state;
+      n = order_row_log.size();
+      if (n == order_switch_at) begin
+        order_now = order_then;
+        order_position = 0;
+      end
+      data = small_row();
+      if (order_zero_rows > 0) begin
+        data = '0;
+        order_zero_rows--;
+      end
+      if (n == order_raise_at) begin
+        row_random = xorshift(row_random);
+        data[16 * order_raise_lane +: 16] = 16'h8000 | 16'(row_random % 32'h8000);
+      end
+      occ_valid = 1'b1;
+      occ_row = 3'(order_now[order_position]);
+      occ_data = data;
+      order_row_log.push_back(order_now[order_position]);
+      order_data_log.push_back(data);
+      order_cycle_log.push_back(core_cycle);
+      order_position = (order_position + 1) % 8;
+      rows_sent++;
+    end
+  end
+
+  task automatic order_stop();
+    order_on = 1'b0;
+    @(negedge clk_core);
+    occ_valid = 1'b0;
+  endtask
+
+  // The window from the specification's rule, over the logged rows from the
+  // window's first row start, with the crossing at logged row raised: every
+  // kept sample oldest first (rows outside a trigger sample's mask 0), with
+  // its mask, the index of the trigger sample among them, and the logged row
+  // that closes the window, -1 while the log does not reach it yet.
+  task automatic order_plan(int start, int raised, int decim, int post, output sweep_rows_t kept_rows [$],
+                            output logic [7:0] kept_masks [$], output int trigger_sample, output int closing);
+    sweep_rows_t rows;
+    sweep_rows_t masked;
+    logic [7:0] mask;
+    int phase;
+    int after;
+    int r;
+    bit open;
+    bit closed;
+    bit take;
+    kept_rows.delete();
+    kept_masks.delete();
+    trigger_sample = -1;
+    closing = -1;
+    rows = '0;
+    mask = '0;
+    phase = 0;
+    after = 0;
+    open = 1'b0;
+    closed = 1'b0;
+    for (int i = start; i < order_row_log.size() && closing < 0; i++) begin
+      r = order_row_log[i];
+
+      // A row whose index the sweep holds breaks it; an open trigger sweep is closed
+      if (mask[r]) begin
+        if (open) begin
+          for (int k = 0; k < 8; k++) begin
+            masked[k] = mask[k] ? rows[k] : 256'd0;
+          end
+          kept_rows.push_back(masked);
+          kept_masks.push_back(mask);
+          open = 1'b0;
+          closed = 1'b1;
+          phase = (decim == 0) ? 0 : 1;
+          if (post == 0) begin
+            closing = i;
+            break;
+          end
+        end
+        mask = '0;
+      end
+      rows[r] = order_data_log[i];
+      mask[r] = 1'b1;
+      if (i == raised) begin
+        open = 1'b1;
+        trigger_sample = kept_rows.size();
+      end
+
+      // The row that makes the sweep whole ends it
+      if (mask == 8'hFF) begin
+        if (open) begin
+          kept_rows.push_back(rows);
+          kept_masks.push_back(mask);
+          open = 1'b0;
+          closed = 1'b1;
+          phase = (decim == 0) ? 0 : 1;
+          if (post == 0) begin
+            closing = i;
+          end
+        end else begin
+          take = phase == 0;
+          if (take) begin
+            kept_rows.push_back(rows);
+            kept_masks.push_back(mask);
+          end
+          phase = (phase == decim) ? 0 : phase + 1;
+          if (take && closed) begin
+            after++;
+            if (after == post) begin
+              closing = i;
+            end
+          end
+        end
+        mask = '0;
+      end
+    end
+  endtask
+
+  // One window in fixed orders: the rows run in order first, which becomes
+  // order second at row switch_offset of the window (none when negative), and
+  // the lane crosses at row trigger_offset of the window. The frame is checked
+  // against the plan above, sample by sample.
+  task automatic order_window(int first [8], int second [8], int switch_offset, int trigger_offset, int lane, int decim,
+                              int post, string what);
+    sweep_rows_t kept_rows [$];
+    logic [7:0] kept_masks [$];
+    int trigger_sample;
+    int closing;
+    int from;
+    int start;
+    int raised;
+    int trigger_row;
+    int valid;
+    int oldest;
+    int frames_before;
+    longint limit;
+    logic [31:0] data;
+    logic [255:0] expected;
+    header_t h;
+
+    // The first order from its first index, then rows of zeros, which clear
+    // every hysteresis bit, so the raised lane is the only crossing
+    order_then = first;
+    order_switch_at = order_row_log.size() + 2;
+    wait_core(4);
+    order_zero_rows = 8;
+    wait_core(12);
+
+    // The window starts at the first row 0 whose stage 4 falls in the armed state
+    frames_before = frames_done;
+    arm(decim, post);
+    from = order_row_log.size();
+    limit = core_cycle + 400;
+    while (!(model.started && model.state == 3'(S_ARMED)) && core_cycle < limit) begin
+      @(negedge clk_core);
+    end
+    start = -1;
+    for (int i = from; i < order_row_log.size() && start < 0; i++) begin
+      if (order_row_log[i] == 0 && order_state_log.exists(order_cycle_log[i] + 4)
+          && order_state_log[order_cycle_log[i] + 4] == 3'(S_ARMED)) begin
+        start = i;
+      end
+    end
+    if (check_fails(start < 0)) begin
+      fail($sformatf("%s: the window did not start", what));
+      return;
+    end
+    order_then = second;
+    order_raise_lane = lane;
+    order_raise_at = start + trigger_offset;
+    order_switch_at = (switch_offset < 0) ? -1 : start + switch_offset;
+    if (check_fails(order_raise_at <= order_row_log.size() + 1
+                    || (switch_offset >= 0 && order_switch_at <= order_row_log.size() + 1))) begin
+      fail($sformatf("%s: the window started too late for its trigger or its change of order", what));
+    end
+    raised = int'(order_raise_at);
+
+    // The window freezes at its closing row: frozen, with every kept sample counted
+    closing = -1;
+    limit = core_cycle + 20000;
+    while (closing < 0 && core_cycle < limit) begin
+      wait_core(8);
+      if (order_row_log.size() > raised) begin
+        order_plan(start, raised, decim, post, kept_rows, kept_masks, trigger_sample, closing);
+      end
+    end
+    if (check_fails(closing < 0)) begin
+      fail($sformatf("%s: the plan found no closing row", what));
+      order_raise_at = -1;
+      return;
+    end
+    order_raise_at = -1;
+    valid = (kept_rows.size() > 128) ? 128 : kept_rows.size();
+    oldest = kept_rows.size() - valid;
+    trigger_row = order_row_log[raised];
+    while (core_cycle < order_cycle_log[closing] + 6) begin
+      @(negedge clk_core);
+    end
+    expect_read(REG_STATUS, {16'd0, 8'(valid), 4'd0, 1'b1, 3'(S_FROZEN)}, 32'hFFFF_FFFF,
+                {what, ": STATUS after the closing row"});
+
+    // The frame
+    limit = core_cycle + 20000;
+    while (frames_done == frames_before && core_cycle < limit) begin
+      @(negedge clk_core);
+    end
+    if (check_fails(frames_done == frames_before)) begin
+      reg_read(REG_STATUS, data);
+      fail($sformatf("%s: no frame, STATUS %h", what, data));
+      reg_write(REG_CTRL, 32'h2);
+      return;
+    end
+    check_frame_shape(h);
+    if (check_fails(h.queue != 16 * trigger_row + lane || h.row != trigger_row || h.slot != trigger_sample % 128
+                    || h.valid != valid || h.decim != decim || h.post != post || h.log_count != 0
+                    || h.mask != kept_masks[trigger_sample])) begin
+      fail($sformatf("%s: header queue %0d row %0d slot %0d valid %0d decim %0d post %0d log %0d mask %h, expected queue %0d row %0d slot %0d valid %0d mask %h",
+                     what, h.queue, h.row, h.slot, h.valid, h.decim, h.post, h.log_count, h.mask, 16 * trigger_row + lane,
+                     trigger_row, trigger_sample % 128, valid, kept_masks[trigger_sample]));
+    end
+    if (check_fails(kept_masks[trigger_sample] == 8'hFF && h.mask != 8'hFF)) begin
+      fail($sformatf("%s: the trigger sweep is whole, its row mask is %h", what, h.mask));
+    end
+    for (int k = 0; k < valid; k++) begin
+      for (int r = 0; r < 8; r++) begin
+        expected = kept_rows[oldest + k][r];
+        if (check_fails(frame_row(k, r) !== expected)) begin
+          fail($sformatf("%s: sample %0d of %0d row %0d differs", what, k, valid, r));
+          break;
+        end
+      end
+    end
+    if (check_fails(frame_row(trigger_sample - oldest, trigger_row) !== order_data_log[raised])) begin
+      fail($sformatf("%s: the trigger sample does not hold the row that crossed", what));
+    end
+
+    // Frozen from the closing row's decision edge, the first beat taken 6 cycles later
+    if (check_fails(frame_first_cycle != order_cycle_log[closing] + 11)) begin
+      fail($sformatf("%s: first beat in cycle %0d, the closing row was on the pins in cycle %0d", what,
+                     frame_first_cycle, order_cycle_log[closing]));
+    end
+    expect_read(REG_STATUS, {16'd0, 8'(valid), 4'd0, 1'b1, 3'(S_DONE)}, 32'hFFFF_FFFF, {what, ": STATUS after the frame"});
+    expect_read(REG_TRIG_INFO, {kept_masks[trigger_sample], 1'b0, 7'(trigger_sample % 128), 5'd0, 3'(trigger_row), 1'b0,
+                                7'(16 * trigger_row + lane)}, 32'hFFFF_FFFF, {what, ": TRIG_INFO"});
+    expect_read(REG_IRQ_STATUS, 32'h7, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
+    $display("sweep_order: %s: window from cycle %0d, trigger row %0d at row %0d of the window, %0d samples kept, mask %h, closing row %0d in cycle %0d",
+             what, order_cycle_log[start], trigger_row, raised - start, kept_rows.size(), kept_masks[trigger_sample],
+             order_row_log[closing], order_cycle_log[closing]);
+  endtask
+
+  task automatic test_sweep_order();
+    int even_odd [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    int down [8] = '{7, 6, 5, 4, 3, 2, 1, 0};
+    int pairs [8] = '{1, 0, 3, 2, 5, 4, 7, 6};
+
+    for (int n = 0; n < 16; n++) begin
+      reg_write(REG_MAP + 12'(4 * n), 32'h0);
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_write(REG_THRESH + 12'(4 * p), 32'h000F_8000);
+    end
+    reg_write(REG_PROFILE_ENABLE, 32'h1);
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    ready_mode = READY_HIGH;
+    dsc_on = 1'b0;
+    order_now = even_odd;
+    order_position = 0;
+    order_on = 1'b1;
+
+    // One order for the whole window; the trigger after 12, 6, 13, 3 and 9
+    // whole sweeps, at positions 5, 0, 7, 3 and 4 of its sweep. The order
+    // changes once in four windows: in the trigger sweep, which breaks; in the
+    // sweep after the trigger; and before the trigger, with DECIM 1. The
+    // second window ends on a breaking row 5 with POST 0, so the run it leaves
+    // holds a row that the next window's first sweep repeats.
+    order_window(even_odd, even_odd, -1, 8 * 12 + 5, 9, 0, 3, "0,2,4,6,1,3,5,7, POST 3");
+    order_window(pairs, down, 8 * 5 + 4, 8 * 5 + 2, 4, 0, 0, "1,0,3,2,5,4,7,6 then 7 down to 0 in the trigger sweep, POST 0");
+    order_window(down, down, -1, 8 * 6 + 0, 2, 0, 0, "7 down to 0, POST 0, trigger on the sweep's row 0");
+    order_window(pairs, pairs, -1, 8 * 13 + 7, 14, 2, 3, "1,0,3,2,5,4,7,6, DECIM 2, POST 3, trigger on the last row");
+    order_window(even_odd, even_odd, -1, 8 * 3 + 3, 0, 0, 127, "0,2,4,6,1,3,5,7, POST 127, full ring");
+    order_window(down, down, -1, 8 * 9 + 4, 7, 1, 2, "7 down to 0, DECIM 1, POST 2");
+    order_window(even_odd, pairs, 8 * 6 + 3, 8 * 6 + 2, 5, 0, 2, "0,2,4,6,1,3,5,7 then 1,0,3,2,5,4,7,6 in the trigger sweep");
+    order_window(down, pairs, 8 * 10 + 3, 8 * 9 + 4, 11, 1, 2, "7 down to 0 then 1,0,3,2,5,4,7,6 after the trigger sweep");
+    order_window(down, even_odd, 8 * 4 + 5, 8 * 10 + 1, 12, 1, 1, "7 down to 0 then 0,2,4,6,1,3,5,7 before the trigger");
+    order_stop();
     configure_crossings();
   endtask
 
