@@ -269,7 +269,7 @@ topk-equiv-bad:
 	@grep "FAIL, not shown equivalent" $(WORK)/topk_equiv_bad.log
 	@echo "topk-equiv-bad: failed as expected"
 
-# Sign-off's one surviving mutant (105, the export's tag_last[1] loading in reset) against the design, after a
+# Sign-off's one surviving mutant of the export (tag_last[1] loading in reset) against the design, after a
 # core reset of the minimum length; each bad case must fail with the assertion its case names
 .PHONY: mutant-proof mutant-proof-bad
 mutant-proof:

@@ -1,4 +1,4 @@
-// The export against sign-off's mutant 105, with the core reset held for a minimum length
+// The export against sign-off's tag_last mutant, with the core reset held for a minimum length
 module mutant_proof_miter
   import mbd_pkg::*;
 #(
