@@ -172,19 +172,20 @@ of each):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, the grade's lock, design and bench at 908 ps with seeds 101 to 108 (`scripts/bench_seeds`), and beside them the flows of release 1.0 and of the grade through placement, each with its early sign-off and floorplan checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, the grade's lock, design and bench at 908 ps with seeds 101 to 108 (`scripts/bench_seeds`), the AHB bridge's reset bench with its bad cases, and beside them the flows of release 1.0 and of the grade through placement, each with its early sign-off and floorplan checks |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into `build/mbd/` (`WORK=` another folder); a stage runs again when its inputs' content changes |
 | `make eco` | the ECO stage: repair on the extracted routed database and incremental routing; `make final` runs it |
 | `make views` | the hand-off views of the final layout into `build/mbd/views/` (GDS, abstract LEF, Liberty at SS and FF with a late and an early model each, netlists, SPEF, SDC per mode, clock report) |
 | `make port-timing`, `make model-check`, `make topk-equiv` | the port paths against the neighbours' edge, the boundary models against flat timing, the topk table against the frozen one |
 | `make early` | `signoff run signoff/mbd.toml --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
-| `make mutant-proof` | the proof that sign-off's surviving mutant 105 never reaches a port after a core reset of the minimum length |
+| `make mutant-proof` | the proof that sign-off's surviving mutant of the export (`tag_last` stuck at 1) never reaches a port after a core reset of the minimum length |
+| `make ahb-reset-race` | the AHB bridge and its reset synchronizers in Icarus through resets of either domain, with up to 1 ns on each reset's and toggle's way to its synchronizer and first stages that resolve a cycle late; `ahb-reset-race-bad` runs it on a bridge without each of its two waits |
 | `make eco1-src`, `make eco1-synth` | the patched release 1.1 sources under `build/mbd_eco1/src`, and their synthesis with the frozen flow |
 | `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing with every kept net held on its released wire, and the frozen final stage, into `build/mbd_eco1/` |
 | `make frame-count-proof`, `make bench-variants` | the proof of `LAST_FRAME`'s count from any start value, and the release 1.1 bench against ten bad register files |
 | `make clock-report-eco1` ... `make compare-views-eco1` | each layout check of release 1.0 on the ECO's layout (target name with `-eco1`), and its views against release 1.0's |
-| `make signoff` | release 1.0's flow to GDS, its sign-off run, views and project checks (topk equivalence, mutant proof, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset), then release 1.1's ECO, sign-off run, proofs, bench variants and the same checks on its layout, each with its bad cases |
+| `make signoff` | release 1.0's flow to GDS, its sign-off run, views and project checks (topk equivalence, mutant proof, the bridge's reset bench, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset), then release 1.1's ECO, sign-off run, proofs, bench variants and the same checks on its layout, each with its bad cases |
 | `make grade-place` | release 1.1's sources patched into `build/mbd_1100mhz/src` with `clk_core` at 908 ps, and the grade's flow through placement into `build/mbd_1100mhz/` |
 | `make grade-early` | `signoff run signoff/mbd_1100mhz.toml --early` on the grade's placed database |
 | `make grade-check-floorplan` | holds the grade's placed database to the floorplan and scan targets |
