@@ -293,6 +293,33 @@ Not done
 * Trials of the routing with every net's guides kept were stopped at their
   stall, so their end is not known.
 
+Releases 1.0.1 and 1.1.1
+------------------------
+
+Releases 1.0.1 and 1.1.1 are releases 1.0 and 1.1 with two defects mended,
+laid out again from the mended RTL. They are in progress and not signed off.
+Nothing changes at the ports, in the registers (``ID.version`` stays 1 and
+2), in the frame or in any latency.
+
+* Rows in any order. The ring followed a sweep only in the order 0 to 7, so
+  rows that covered all queues every 8 rows in another order never formed a
+  sample, and a triggered window stayed in post-trigger with one valid
+  sample. A sweep is now a run of rows with different indices, whole when it
+  holds all eight (the MBD interface document, section Arming, sweeps and
+  samples, and the MBD design review, row D10).
+* The AHB reset after a core reset. An AHB reset asserted in the few ns after
+  a core reset ended could clear the request toggle before the core saw that
+  reset, and the core performed the last register write again: a repeated
+  ``CTRL.ARM`` arms a freshly reset block, and a repeated ``MAP`` or
+  ``THRESH`` write restores a value that the reset cleared. Each side now
+  changes its toggle in a reset only once the other side is sure to see the
+  reset (the MBD interface document, section Resets, and the MBD design
+  review, row D11). The minimum reset length stays 20 ns.
+
+Release 1.1.1 is made, like release 1.1, by the ECO in ``eco/`` on release
+1.0.1's layout, so no ECO script or patch of release 1.1 falls out of use.
+Run 019 records the tests of both mends and how far the layouts got.
+
 Release 1.2 (1.1 GHz grade)
 ---------------------------
 

@@ -1,0 +1,142 @@
+Run 019: the row-order and AHB-reset mends, their tests, and the layout of the mended RTL
+==========================================================================================
+
+Two defects were found in the RTL of every release. Rows that covered all
+queues every 8 rows in an order other than 0 to 7 never formed a sample, so
+a window granted its trigger and then stayed in post-trigger, and an AHB
+reset asserted in the few ns after a core reset ended could make the core
+perform the last register write again (the MBD design review, rows D10 and
+D11). Run 019 mends both in the RTL, tests each mend against the RTL before
+it, checks the size of every configuration against the limits' new cell
+estimate, and lays out the mended RTL from an empty build folder. All runs
+were at 8 threads unless named.
+
+The row order
+-------------
+
+The ring followed a sweep only with the next row index and counted it whole
+only at a row 7 that ended a run begun at row 0. It now keeps the run's index
+mask (``rtl/mbd_ring.sv``): a row whose index the run holds breaks it, and
+the row that fills the mask ends it as a whole sweep. The stage 3 row's
+continuation is decided from the mask as it stands after the stage 4 row, so
+the ring write stays at the decision edge, 5 cycles from the row's arrival,
+and the trigger sweep keeps its row mask. The window still starts at the
+first row 0 in the armed state, which is the start of a whole sweep in any
+fixed order. The reference model follows the same rule.
+
+The bench's row order test (run at the end of ``test=broken_sweep``, since
+the bench has no run to spare) sends a row in every cycle in the orders
+0, 2, 4, 6, 1, 3, 5, 7, then 7 down to 0, then 1, 0, 3, 2, 5, 4, 7, 6, at
+``POST`` 0, 3 and 127 and ``DECIM`` 0 to 2, with the trigger at positions 0,
+3, 4, 5 and 7 of its sweep and the order changed once inside four windows. Each frame
+is compared with the model and with a plan made from the rule. With the new
+bench and model on the RTL of commit f42fdb4 (before the mend) it fails as
+the defect was seen::
+
+    CHECK FAILED sweep_order ... 0,2,4,6,1,3,5,7, POST 3: STATUS after the closing row:
+      read 0000010b at 00c, expected 0000100c
+    40 mismatches against the model, 1 failed checks
+    BENCH FAIL
+
+Three checks of the broken sweep test were written for the old rule and now
+expect the new one: the trigger masks 0x3B and 0xEF (then 0xFF once row 4
+comes) and the samples that follow a repeated row. Release 1.1's bench patch
+broke its shortest-spacing window with a row 3, which no longer breaks a
+sweep, and now uses a second row 0.
+
+The AHB reset
+-------------
+
+The fab side cleared the request toggle at the first ``clk_fab`` edge with
+``ahb_hresetn`` low while it still saw the core in reset, and the core's only
+guard was its own synchronized copy of the same pin. With 0.95 ns of wire on
+the pin's way to the core's synchronizer (the crossing constraints allow
+1 ns), the toggle's change reached the core a cycle before the reset did.
+The fab side now clears the toggle only from the third edge of the AHB reset,
+and the core clears the acknowledge toggle, which had the mirror case at a
+core reset that starts as an AHB reset ends, only after six cycles of core
+reset (``rtl/mbd_ahb.sv``). The interface document derives both waits and
+the minimum reset length again, which stays 20 ns (the worst case is now
+18.5 ns).
+
+``make ahb-reset-race`` (``tb/mbd_ahb_reset_tb.sv``) runs the bridge and its
+three reset synchronizers as the top connects them, with up to 1 ns on each
+reset's and toggle's way to its synchronizer and first stages that resolve a
+cycle late: the failing sequence at 1.0 and 0.908 ns, sweeps of clock phase,
+reset time and wire, the mirror case, and 300 random overlaps, 14,664
+scenarios in 38 s. On the bridge of commit f42fdb4 it fails with 2,549
+failed checks::
+
+    FAIL repeated perform: a core 1000 wire 950: 0x004 write 0x00000001 sent at 45.000 ns
+      performed in core cycle 46 (ending at 47.400 ns) and again in core cycle 94 (ending at 95.400 ns)
+
+and the mirror case, only with a late first stage, ends a write OKAY that
+was never performed. Each wait removed alone is a bad case that fails
+(``FAIL repeated perform``, ``FAIL okay without perform``). The bench passes
+with shorter waits too (two fab edges, three core cycles), so it shows only
+that each wait is needed, not how long it must be. It releases
+``ahb_hresetn`` 100 ps after a fab edge only and does not model a fab
+register that samples the asynchronously asserted pin late.
+
+Function checks
+---------------
+
+On the mended RTL, sign-off's function checks (``--only
+design,bench,coverage,mutants``) pass for release 1.0 and the patched release
+1.1 copy, and the grade's bench passes at 908 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - bench
+     - lines / branches
+     - mutants, all / control
+   * - ``mbd``
+     - 16 of 16
+     - 99.69% / 99.65%
+     - 29 of 30 / 19 of 20
+   * - ``mbd_eco1``
+     - 16 of 16
+     - 99.70% / 99.65%
+     - 29 of 30 / 19 of 20
+   * - ``mbd_1100mhz``
+     - 16 of 16 at 908 ps, seeds 101 to 108 (96 runs) pass
+     - not run
+     - not run
+
+Two mutants survive. Mutant 104 in control is the export's ``tag_last``
+stuck at 1 (105 in the earlier draws), and ``make mutant-proof`` still proves
+that it never reaches a port after a core reset of the minimum length.
+Mutant 20 inverts the first bit of the core reset history, which keeps the
+core from ever clearing the acknowledge toggle. That clearing matters only
+for the toggle's unknown power-up value, so no two-state run can tell the
+mutant apart. The four-state reset simulation now requires both toggles to
+be known and 0 after both resets: on a synthesized netlist of the mutant it
+misses (``MISS: u_ahb/acknowledge_toggle is x at the end of the run``),
+where the earlier script passed, and a bad netlist that ties the history off
+fails the same way.
+
+Size against the new estimate
+-----------------------------
+
+The limits now plan 50,000 cells, so the size check allows 75,000. The
+lock and size checks of each configuration, on the mended RTL's synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - synthesized cells
+     - lock, size
+   * - ``mbd``
+     - 47,284
+     - 3 of 3, 2 of 2
+   * - ``mbd_eco1``
+     - 46,897
+     - 3 of 3, 2 of 2
+   * - ``mbd_1100mhz``
+     - 46,897
+     - 3 of 3, 2 of 2
+
+The RTL before the mends gave 47,162 and 46,854 (runs 011 and 013).

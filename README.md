@@ -87,6 +87,21 @@ applicable: antenna, rebuilt, levels, faults` with the record compared (19 of
 19 figures). Release 1.1's figures in the table come from run 013 at
 825b5ab.
 
+Both releases carry two defects that were found after them (the MBD design
+review, rows D10 and D11). Rows that cover all queues every 8 rows in an
+order other than 0 to 7 never form a sample, so a triggered window never
+freezes, and an AHB reset asserted in the few ns after a core reset ends can
+make the core perform the last register write again. **The mended RTL**
+(commit 3dbd340, with the model and bench at a19adf6) fixes both. Its
+function checks pass for both releases' configurations, the grade's bench
+passes at 908 ps, and the lock and size checks of each configuration pass on
+its synthesis (run 019). Its layouts, to be releases 1.0.1 and 1.1.1 once
+signed off, are not finished: run 019 built release 1.0.1 from an empty build folder at
+commit 84e5c45 through global routing (setup +24.3 ps and hold +6.4 ps at
+that stage, early sign-off and floorplan checks passed) and had not finished
+detailed routing when this was written. Until they are signed off, releases
+1.0 and 1.1 stay the signed-off layouts, with both defects.
+
 **Release 1.2**, the 1.1 GHz grade, is open and not signed off. Its flow now
 repairs the routed layout on extracted parasitics and routes it again
 (`make grade-repair`). Trial 4 of run 018, that stage run on a copy of run
@@ -112,21 +127,39 @@ Closed:
   the RTL with the topk change, the reference model and the testbench, the
   constraints by mode, the flow to GDS with the ECO stage in the chain, the
   views and the project's checks, each check with bad cases that it rejects.
-  Nothing stays open.
+  Its layout carries the two defects below.
 - Release 1.1. The ECO in `eco/` with its patches, proofs and bench variants,
   its sign-off configuration on the locked limits, the layout checks on its
-  layout and the comparison of its views with release 1.0's. Nothing stays
-  open.
+  layout and the comparison of its views with release 1.0's. Its layout
+  carries the two defects below.
+- The two defects in the RTL (the MBD design review, rows D10 and D11): rows
+  in any order now form whole sweeps, and the AHB bridge's toggles return to
+  0 in a reset only once the other domain is sure to see it. Each mend has a
+  test that fails on the RTL before it (run 019).
+- The size check against the specification's 50,000 cells (a bar of 75,000):
+  47,284, 46,897 and 46,897 synthesized cells for releases 1.0 and 1.1 and
+  the grade on the mended RTL, with the lock check passed (run 019).
+- The interface document states the six behaviours it left to guessing
+  (trigger mask while open, arbiter pointer at a disarm, disarm at a decision
+  edge, unlisted bits, a trigger that ends its sweep with `POST` 0, values
+  kept until the next arm).
 
 Open:
 
+- Releases 1.0.1 and 1.1.1, the layouts of the mended RTL: `make signoff
+  SIGNOFF_ARGS=--record` from an empty build folder, its sign-off runs and
+  project checks, the views, `signoff run --release` for both
+  configurations, and the integration notes' figures from that layout.
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
-  015) and is locked. The grade's constraint set, flow configuration with
+  015). The grade's constraint set, flow configuration with
   its repair on the extracted layout, sign-off configuration and make
   targets are in the tree, and the budget and the loss from the tree stage
   to sign-off are derived per class (runs 014 and 018). A trial passes
-  sign-off (run 018, trial 4). The clean runs at one commit, the views
-  comparison with release 1.1 and the release run are still to come.
+  sign-off (run 018, trial 4) on the RTL before the two mends. The clean
+  runs at one commit on the mended RTL, the views comparison with release
+  1.1 and the release run are still to come. The grade's flow on the mended
+  RTL reached global routing with its early and floorplan checks passed
+  (run 019, setup +12.5 ps and hold +10.0 ps at that stage).
 
 Noticed and left alone (the MBD release notes give the cause and the figures
 of each):
@@ -136,11 +169,24 @@ of each):
   350, clock slew 58.0 and 58.1 ps of 60, and hold at FF +3.1 ps.
 - Release 1.0's ECO stage routes the whole layout again (3,011 s in run 011)
   and is not an incremental ECO.
-- The synthesized count (47,162 in run 011) is 5.7% under the 50,000
-  estimate, and `TOP_ENTRIES` was not moved after the topk change.
-- Mutant 105 survives in both releases. It is proved never to reach a port
-  after a core reset of the minimum length, and the proof's invariants fit
-  that mutant alone.
+- The synthesized count (47,284 on the mended RTL, 47,162 in run 011) is
+  about 5% under the 50,000 estimate, and `TOP_ENTRIES` was not moved after
+  the topk change.
+- The export's `tag_last` mutant survives sign-off's mutation check (104 in
+  run 019's draw, 105 before). It is proved never to reach a port after a
+  core reset of the minimum length, and the proof's invariants fit that
+  mutant alone.
+- Mutant 20 of run 019's draw survives too. It keeps the core from ever
+  clearing the acknowledge toggle, which matters only for the toggle's
+  unknown power-up value, so no two-state run can see it. The four-state
+  reset simulation now catches it on a synthesized netlist of the mutant.
+- The bridge's reset bench shows that each of the two waits is needed, not
+  how long it must be: it also passes with two fab edges and three core
+  cycles. It releases `ahb_hresetn` 100 ps after a fab edge only and does
+  not model a fab register that samples the asserted pin late.
+- The window still starts at the first row 0 after the arm. With rows in a
+  fixed order that is the start of a whole sweep; rows whose order changes
+  from one 8 to the next can break sweeps until the order settles.
 - In release 1.1 the farthest new flop is 14.6 um from its leaf's nearest
   sink, the bench checks the frame-spacing formula only for 65-beat frames,
   the router does not check a held wire against a cell, the ECO route
@@ -151,7 +197,7 @@ of each):
 - Run 013 built release 1.1 at 825b5ab inside a `make signoff` that started
   at 5698fff, and that clone did not run `make signoff` again from its start
   at one commit.
-- The locked bench has three known weaknesses at the grade. Its `arm_phase`
+- The bench has three known weaknesses at the grade. Its `arm_phase`
   run misses one of the eight row phases on about 1 seed in 1,000 (also at
   1.0 ns). At 908 ps a `clk_fab` edge can come 1 ps from a `clk_core` edge,
   which holds in zero-delay simulation, and no gate-level simulation with
