@@ -195,14 +195,14 @@ uncertainty and two synchronizer stages for the reset to be seen, then two
 stages for the toggle to arrive and be absorbed by the edge detector that is
 following it, and one cycle for the ERROR response to start, which is 6
 ``clk_fab`` cycles, or 7 cycles and 1 ns (18.5 ns) with a wire of up to 1 ns
-and a first stage that resolves a cycle late. The other is the return of the acknowledge toggle
-to 0 in a core reset: the core sees its reset at most 1 ns and 3 ``clk_core``
-cycles after ``rst_core_n`` falls and changes the toggle 6 cycles later, and
-the change reaches the fab side's detector at most 1 ns and 3 ``clk_fab``
-cycles after that, 18.5 ns after the pin falls with ``clk_core`` at 1.0 ns.
-The fab side sees the core in reset until at least one ``clk_fab`` cycle
-after the pin rises, so a reset of 16 ns would do. A shorter reset than 20 ns
-is outside this specification.
+and a first stage that resolves a cycle late. The other is the return of the
+acknowledge toggle to 0 in a core reset: the core sees its reset at most 1 ns
+and 3 ``clk_core`` cycles after ``rst_core_n`` falls and changes the toggle 6
+cycles later, and the change reaches the fab side's detector at most 1 ns and
+3 ``clk_fab`` cycles after that, 18.5 ns after the pin falls with
+``clk_core`` at 1.0 ns. The fab side sees the core in reset until at least
+one ``clk_fab`` cycle after the pin rises, so a reset of 16 ns would do. A
+shorter reset than 20 ns is outside this specification.
 
 At power-up both resets must be asserted, ``ahb_hresetn`` no later than
 ``rst_core_n``, and held together for the minimum length. ``ahb_hresetn`` is

@@ -140,3 +140,50 @@ lock and size checks of each configuration, on the mended RTL's synthesis:
      - 3 of 3, 2 of 2
 
 The RTL before the mends gave 47,162 and 46,854 (runs 011 and 013).
+
+Layout of the mended RTL
+------------------------
+
+The machine had been replaced, so no build was left from earlier runs. A
+clean clone at commit 84e5c45 (the mended RTL; the model and bench came
+later and are no input of the flow) ran ``make final`` for release 1.0.1
+from an empty build folder, with the locked limits beside it. A second clone
+at the same commit ran the grade's flow to global routing beside it.
+
+.. list-table:: Release 1.0.1's stages (run 011's flow, unchanged)
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 47,284 cells, 263 s
+   * - floorplan, placement
+     - 283 s, 686 s; 7,024 scan flops in 17 chains; ``make early`` (5
+       passed), ``check-floorplan``, its bad case and the flow guards pass
+   * - clock tree
+     - 941 s
+   * - global route
+     - setup +24.3 ps, hold +6.4 ps (``grt_timing.rpt``); 1,010 s
+   * - detailed route
+     - violations 24,541, 5,458, 4,617, 218, 16, 1, 1 and 0 by pass; the
+       router 1 h 46 min at 7.2 threads on average, 25.6 GB peak; the stage
+       6,398 s
+   * - ECO on the extracted layout
+     - before repair setup -7.7 ps and hold -7.6 ps with the ECO's margins;
+       12 slew buffers, 2 setup buffers and one Vt swap, 11 hold buffers
+       (33 cells); 2 port-register leaves lifted (8 registers, from
+       304.7 ps to 329.3 to 331.0 ps); every signal net routed again
+ECO_RESULT
+
+The grade's clone reached global routing at setup +12.5 ps and hold
++10.0 ps (clock tree 1,757 s, global route 968 s, both slowed by the release
+flow beside them), and ``make grade-early`` and ``grade-check-floorplan``
+passed. Its detailed route was not started, since two detailed routes of
+about 24 GB each do not fit the machine's 47 GB together.
+
+The detailed route took 6,398 s against about half an hour for each full
+route of run 011 on the earlier machine. Its first pass alone ran 37
+minutes, partly beside the grade's tree and global route and the function
+checks. The router kept 7.2 threads busy on average (44,774 s of CPU
+time), so it was not starved of threads. Why it ran about three times as long
+as run 011's was not found.
