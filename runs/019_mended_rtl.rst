@@ -172,8 +172,8 @@ at the same commit ran the grade's flow to global routing beside it.
      - before repair setup -7.7 ps and hold -7.6 ps with the ECO's margins;
        12 slew buffers, 2 setup buffers and one Vt swap, 11 hold buffers
        (33 cells); 2 port-register leaves lifted (8 registers, from
-       304.7 ps to 329.3 to 331.0 ps); every signal net routed again
-ECO_RESULT
+       304.7 ps to 329.3 to 331.0 ps); every signal net routed again, still
+       running when this was written
 
 The grade's clone reached global routing at setup +12.5 ps and hold
 +10.0 ps (clock tree 1,757 s, global route 968 s, both slowed by the release
