@@ -28,7 +28,7 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
-| standard cells | about 50,000 | 47,162 synthesized, 50,195 placed and routed (run 011) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4) |
+| standard cells | about 50,000 (the size check allows 75,000) | 47,162 synthesized, 50,195 placed and routed (run 011); 47,284 synthesized from the mended RTL (run 019) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013); 46,897 from the mended RTL (run 019) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4); 46,897 from the mended RTL (run 019) |
 | SRAM macros | 22 | 22 (run 011) | 22, none added (run 013) | 22 (run 017) |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 (run 001) | 32 (run 001) | 32 (run 001) |
 | setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +14.4 ps func, +56.4 ps shift (run 011) | +14.4 ps (run 013) | +13.1 ps func (run 018, trial 4); +3.4 ps in run 017 |
@@ -36,7 +36,7 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 | rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 011) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 017) |
 | export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 011) | 1,000 (run 013) | 1,000 (run 017) |
 | trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 011) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 017) |
-| bench | pass | pass, workload run 6,343 cycles (run 011) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
+| bench | pass | pass, workload run 6,343 cycles (run 011); the mended RTL passes 16 of 16 with the row order test, and the bridge's reset bench passes (run 019) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
 | coverage | 90% of lines and branches | 99.7% and 99.7% (run 011) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 017) |
 | mutants | 85% of 30, 70% of 20 in control | 100% and 95% (run 011), the survivor proved never to reach a port (run 013) | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 017) |
 | outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 51.3% starting utilization (run 011) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
