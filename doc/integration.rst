@@ -12,9 +12,11 @@ its west edge, the packet pipeline along its south edge, the telemetry DMA on
 its east edge and the AHB-Lite interconnect on its north edge. What the ports
 do is defined in the MBD interface document, and how the block is built in the
 MBD design plan. Figures measured on a layout name their run. Run 011 is the
-latest recorded layout and the one that release 1.0 is made from: sign-off
+latest signed-off layout and the one that release 1.0 is made from: sign-off
 reads ``SIGNOFF PASS`` on it, and every one of the project's own checks
-passes.
+passes. The rules below are those of the mended RTL of releases 1.0.1 and
+1.1.1 (the MBD design review, rows D10 and D11), whose layout is not yet
+signed off, so its figures will replace run 011's when it is.
 
 Outline
 -------
