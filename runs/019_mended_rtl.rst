@@ -175,6 +175,15 @@ at the same commit ran the grade's flow to global routing beside it.
        304.7 ps to 329.3 to 331.0 ps); every signal net routed again, still
        running when this was written
 
+With the clone brought to commit ca0f2a8 (no flow input changed since
+84e5c45), the steps of ``make signoff`` that need only the sources ran one
+after another while the ECO stage routed, each to its end, and every one
+passed (2,457 s): ``topk-equiv`` (5,379 equivalence cells proved) and its bad
+case, ``mutant-proof`` and its two bad cases, ``ahb-reset-race`` and its two
+bad cases, ``frame-count-proof`` and its bad case, and ``bench-variants``
+(10 variants, 0 missed, 1,760 s) with its comment-only bad case reported as
+missed.
+
 The grade's clone reached global routing at setup +12.5 ps and hold
 +10.0 ps (clock tree 1,757 s, global route 968 s, both slowed by the release
 flow beside them), and ``make grade-early`` and ``grade-check-floorplan``
