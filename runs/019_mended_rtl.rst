@@ -172,8 +172,9 @@ at the same commit ran the grade's flow to global routing beside it.
      - before repair setup -7.7 ps and hold -7.6 ps with the ECO's margins;
        12 slew buffers, 2 setup buffers and one Vt swap, 11 hold buffers
        (33 cells); 2 port-register leaves lifted (8 registers, from
-       304.7 ps to 329.3 to 331.0 ps); every signal net routed again, still
-       running when this was written
+       304.7 ps to 329.3 to 331.0 ps); every signal net routed again,
+       violations 24,226, 5,546, 4,628, 237, 14, 2, 2 and 0 by pass; the
+       stage 7,090 s
 
 With the clone brought to commit ca0f2a8 (no flow input changed since
 84e5c45), the steps of ``make signoff`` that need only the sources ran one
