@@ -175,6 +175,11 @@ at the same commit ran the grade's flow to global routing beside it.
        304.7 ps to 329.3 to 331.0 ps); every signal net routed again,
        violations 24,226, 5,546, 4,628, 237, 14, 2, 2 and 0 by pass; the
        stage 7,090 s
+   * - final stage
+     - 50,778 cells, 6,949.4 um\ :sup:`2`, hold buffers 3.95% of cell area,
+       SLVT 2.14% of cells; the flow's own report (its constraints, with the
+       output hold margin) reads setup +9.7 ps and hold -3.3 ps on
+       ``exp_data[14]``, which sign-off's constraints do not carry
 
 With the clone brought to commit ca0f2a8 (no flow input changed since
 84e5c45), the steps of ``make signoff`` that need only the sources ran one
