@@ -190,6 +190,38 @@ bad cases, ``frame-count-proof`` and its bad case, and ``bench-variants``
 (10 variants, 0 missed, 1,760 s) with its comment-only bad case reported as
 missed.
 
+``make final`` took 287.5 minutes from the empty build folder. Then the
+remaining steps of ``make signoff`` were started in the same clone in three
+streams beside each other, each step to its end: release 1.0.1's sign-off run
+(``--record``), release 1.0.1's layout checks, and release 1.1.1's ECO
+followed by its sign-off run beside its layout checks. By the time this
+record was written:
+
+* Release 1.0.1's sign-off run (2,756 s) read::
+
+      PASS  lock         3 of 3 items passed
+      figures: ... synth_cells=47284 ... cell_area_um2=6949.4 wire_length_um=4.6293e+05 power_mw=193.47 period_ns=1 setup_slack_ns=0.009741 hold_slack_ns=0.002379 ...
+      SIGNOFF PASS mbd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Setup is +9.7 ps at SS and hold +2.4 ps at FF (run 011: +14.4 and +3.1).
+  ``--record`` wrote its figures to ``runs/signoff.csv``.
+* ``port-timing`` passed against the neighbours' edge (241.6 ps at FF):
+  worst setup +76.0 ps at SS on ``exp_ready`` and worst hold +8.1 ps at FF on
+  ``ahb_hrdata[11]``. ``views`` and ``model-check`` passed (every port group
+  within the tolerance at SS and FF), and so did ``hold-buffers`` (3.95%),
+  ``vt-share`` (2.14% SLVT) and ``scan-sim`` (17 of 17 chains), each bad case
+  failing as expected.
+* ``clock-report`` missed, with 10 misses: ``clk_core`` insertion 373.0 ps
+  at SS (limit 350) at ``u_topk/table_rd_data[38]``, skew 106.3 ps at SS and
+  82.3 ps at FF (limit 80), port registers 307.1 to 352.6 ps (300 to 350) and
+  the SRAM lead 51.0 ps (35 to 50). Run 011 read 345.5 ps and 75.6 ps. The
+  miss is in ``signoff/pending`` (``clock_insertion_skew``); its cause was
+  not read yet.
+* ``reset-sim`` and its bad cases, ``check-final-floorplan`` and the whole of
+  release 1.1.1 (its ECO was extracting its routed layout) had not finished
+  when the session's time ran out, so the new toggle check of the reset
+  simulation has not yet run on a final netlist.
+
 The grade's clone reached global routing at setup +12.5 ps and hold
 +10.0 ps (clock tree 1,757 s, global route 968 s, both slowed by the release
 flow beside them), and ``make grade-early`` and ``grade-check-floorplan``

@@ -232,3 +232,15 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,851.0
      - 018_grade_repair_trials.rst
+   * - 019
+     - release 1.0.1 (the mended RTL)
+     - ``make final`` from an empty build folder and the steps of ``make
+       signoff``; ``SIGNOFF PASS mbd``, clock report misses insertion and
+       skew; release 1.1.1 not finished
+     - +9.7
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 6,949.4
+     - 019_mended_rtl.rst

@@ -96,11 +96,16 @@ make the core perform the last register write again. **The mended RTL**
 function checks pass for both releases' configurations, the grade's bench
 passes at 908 ps, and the lock and size checks of each configuration pass on
 its synthesis (run 019). Its layouts, to be releases 1.0.1 and 1.1.1 once
-signed off, are not finished: run 019 built release 1.0.1 from an empty build folder at
-commit 84e5c45 through global routing (setup +24.3 ps and hold +6.4 ps at
-that stage, early sign-off and floorplan checks passed) and had not finished
-detailed routing when this was written. Until they are signed off, releases
-1.0 and 1.1 stay the signed-off layouts, with both defects.
+signed off, are not finished. Run 019 built release 1.0.1 from an empty
+build folder (synthesis to detailed routing at commit 84e5c45, the steps at
+ca0f2a8, no flow input changed between them), and its sign-off run reads
+`SIGNOFF PASS mbd: 28 passed` with the lock check, setup +9.7 ps at SS and
+hold +2.4 ps at FF. Its port timing, views, boundary models, hold-buffer,
+SLVT and scan checks pass, but the clock report misses: insertion 373.0 ps
+and skew 106.3 ps at SS against 350 and 80 (`signoff/pending`). The reset
+simulation on its netlist and all of release 1.1.1 had not finished. Until
+both are signed off, releases 1.0 and 1.1 stay the signed-off layouts, with
+both defects.
 
 **Release 1.2**, the 1.1 GHz grade, is open and not signed off. Its flow now
 repairs the routed layout on extracted parasitics and routes it again
@@ -116,8 +121,9 @@ repair after routing), read `SIGNOFF FAIL mbd_1100mhz: 28 passed; failed:
 slack` with setup +3.4 ps and hold -4.4 ps at FF. The 1.2 column gives
 trial 4's figures where it measured them and run 017's elsewhere.
 
-`signoff/pending` is empty. Only a `SIGNOFF PASS` from the machine's
-`signoff` command signs a release off.
+`signoff/pending` lists the clock report's miss on release 1.0.1's layout
+(run 019). Only a `SIGNOFF PASS` from the machine's `signoff` command signs
+a release off.
 
 ## Closed and open
 
@@ -146,10 +152,12 @@ Closed:
 
 Open:
 
-- Releases 1.0.1 and 1.1.1, the layouts of the mended RTL: `make signoff
-  SIGNOFF_ARGS=--record` from an empty build folder, its sign-off runs and
-  project checks, the views, `signoff run --release` for both
-  configurations, and the integration notes' figures from that layout.
+- Releases 1.0.1 and 1.1.1, the layouts of the mended RTL. Release 1.0.1's
+  clock report misses insertion and skew (373.0 and 106.3 ps at SS, run
+  019), whose cause is still to be read and mended. Then `make signoff
+  SIGNOFF_ARGS=--record` from an empty build folder at one commit, release
+  1.1.1's ECO and checks, `signoff run --release` for both configurations,
+  and the integration notes' figures from that layout.
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
   015). The grade's constraint set, flow configuration with
   its repair on the extracted layout, sign-off configuration and make
