@@ -1,8 +1,8 @@
 # Clock trim of the routed mbd database: the earliest SRAM clusters come later until the skew is inside its
-# limit. The ECO stage judges the trunk nets that it routes again on placement parasitics; in run 020 the
-# leaves of table groups 1 and 2 below two such nets came out 8 ps later than that estimate, up to 350.0 ps
-# at SS, and the skew to the earliest SRAM pin 83.1 ps against 80. This stage reads the ECO's layout
-# extracted, and changes only the Vt flavor of buffers, which keeps every cell's footprint, pins and wires.
+# limit. The tree stage builds the SRAM lead and the flop leaves on placement parasitics, and the routed and
+# repaired layout can set the latest flop higher than that estimate (the MBD design plan, section on clocks
+# and resets). This stage reads the ECO's layout extracted, and changes only the Vt flavor of buffers, which
+# keeps every cell's footprint, pins and wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_3_routed.sdc
 source flow/setup.tcl
