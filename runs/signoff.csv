@@ -5,19 +5,19 @@ mbd,bench_descriptors_per_kcycle,1000
 mbd,bench_directed_checks,1616
 mbd,bench_export_beats_per_kcycle,1000
 mbd,bench_ingest_rows_per_kcycle,1000
-mbd,cell_area_um2,6949.41
+mbd,cell_area_um2,6949.72
 mbd,core_area_um2,38371.2
 mbd,die_area_um2,39246.2
 mbd,excepted_endpoints,6918
 mbd,exceptions,11
-mbd,hold_slack_ns,0.002379
+mbd,hold_slack_ns,0.001299
 mbd,max_delays_ns,3
 mbd,period_ns,1
-mbd,power_mw,193.466
-mbd,setup_slack_ns,0.009741
+mbd,power_mw,193.45
+mbd,setup_slack_ns,0.01198
 mbd,synth_cells,47284
 mbd,timed_endpoints,32185
-mbd,wire_length_um,462926
+mbd,wire_length_um,462756
 mbd_1100mhz,bench_checks,58368
 mbd_1100mhz,bench_cycles,14230
 mbd_1100mhz,bench_descriptors_per_kcycle,1000
