@@ -256,3 +256,16 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,953
      - 020_clock_detour.rst
+   * - 021
+     - release 1.0.1 (the mended RTL); release 1.1.1
+     - run 019's stages to the tree, then global route with the direct
+       route of detoured clock nets, detailed route, ECO, trim and final;
+       ``SIGNOFF PASS mbd`` and the release run pass, every project check
+       passes; release 1.1.1's ECO stopped in its routing
+     - +12.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 6,949.7
+     - 021_release_101.rst
