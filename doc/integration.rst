@@ -11,12 +11,11 @@ The chip places eight instances, one per pipe. Each has the traffic manager on
 its west edge, the packet pipeline along its south edge, the telemetry DMA on
 its east edge and the AHB-Lite interconnect on its north edge. What the ports
 do is defined in the MBD interface document, and how the block is built in the
-MBD design plan. Figures measured on a layout name their run. Run 011 is the
-latest signed-off layout and the one that release 1.0 is made from: sign-off
-reads ``SIGNOFF PASS`` on it, and every one of the project's own checks
-passes. The rules below are those of the mended RTL of releases 1.0.1 and
-1.1.1 (the MBD design review, rows D10 and D11), whose layout is not yet
-signed off, so its figures will replace run 011's when it is.
+MBD design plan. Figures measured on a layout name their run. Run 021 is the
+latest signed-off layout and the one that release 1.0.1 is made from:
+sign-off reads ``SIGNOFF PASS`` on it, and every one of the project's own
+checks passes. The rules below are those of the mended RTL of releases 1.0.1
+and 1.1.1 (the MBD design review, rows D10 and D11).
 
 Outline
 -------
@@ -30,7 +29,7 @@ core                      248.454 x 154.440 um, 1.08 um inside every die edge
 macros                    18 fakeram_256x64 (16 in the ring band in the north-east,
                           2 for the flow log) and 4 fakeregfile_128x64 (sketch), the
                           log and sketch macros against the south core edge
-standard cells (run 011)  50,195 cells, 6,856.9 um\ :sup:`2`
+standard cells (run 021)  50,781 cells, 6,949.7 um\ :sup:`2`
 signal pins               508, on M4 at the west and east edges and on M5 at the
                           north and south edges
 signal routing            M1 to M7
@@ -78,12 +77,12 @@ pin with the constraints' derates.
 
 ========  ========  =======  ============  ==================  =======================
 clock     function  shift    uncertainty,  insertion SS / FF,  port registers SS / FF,
-                             setup / hold  run 011             run 011
+                             setup / hold  run 021             run 021
 ========  ========  =======  ============  ==================  =======================
-clk_core  1.0 GHz   100 MHz  30 / 10 ps    345.5 / 235.6 ps    307.7 to 341.4 /
-                                                               207.8 to 231.6 ps
-clk_fab   400 MHz   100 MHz  75 / 10 ps    317.4 / 207.8 ps    314.2 to 317.4 /
-                                                               204.6 to 207.8 ps
+clk_core  1.0 GHz   100 MHz  30 / 10 ps    347.6 / 239.2 ps    304.2 to 339.8 /
+                                                               204.5 to 232.2 ps
+clk_fab   400 MHz   100 MHz  75 / 10 ps    317.2 / 207.6 ps    314.1 to 317.2 /
+                                                               204.2 to 207.6 ps
 ========  ========  =======  ============  ==================  =======================
 
 The neighbours on every edge are built to 350 ps of insertion at SS, and mbd
@@ -131,33 +130,33 @@ captures late, which eats the neighbour's hold margin. So ``make port-timing``
 (``scripts/port_timing``) times every functional port path again with the
 budgets unchanged and the outside edge moved to 350 ps at SS. The neighbours
 give no FF figure, so the FF edge is 350 ps scaled by our own tree's FF to SS
-ratio, 350 x 235.6 / 345.5 = 238.7 ps on run 011 (238.4 ps on run 010).
+ratio, 350 x 239.2 / 347.6 = 240.9 ps on run 021 (238.4 ps on run 010).
 
-.. table:: Worst port slack against the neighbours' edge, run 011 (ps)
+.. table:: Worst port slack against the neighbours' edge, run 021 (ps)
 
    ======  ========  ===  =========================  =====================================================
    corner  clock     dir  setup                      hold
    ======  ========  ===  =========================  =====================================================
-   SS      clk_core  in   77.0 (``dsc_queue[5]``)    122.7
-   SS      clk_core  out  324.4                      49.3 (``exp_last``)
-   SS      clk_fab   in   564.2                      115.4
-   SS      clk_fab   out  1,230.3                    65.2 (``irq``)
-   FF      clk_core  in   243.2                      64.0
-   FF      clk_core  out  432.6                      10.3 (``exp_last``, register clocked at 188.7)
-   FF      clk_fab   in   720.0                      63.4
-   FF      clk_fab   out  1,345.7                    8.7 (``irq``, register clocked at 183.0)
+   SS      clk_core  in   78.4 (``exp_ready``)       98.4
+   SS      clk_core  out  322.4                      61.9 (``exp_last``)
+   SS      clk_fab   in   578.8                      107.2
+   SS      clk_fab   out  1,228.6                    68.2 (``ahb_hrdata[11]``)
+   FF      clk_core  in   256.8                      54.7
+   FF      clk_core  out  432.9                      13.0 (``exp_data[14]``, register clocked at 186.9)
+   FF      clk_fab   in   725.0                      65.2
+   FF      clk_fab   out  1,347.8                    8.8 (``ahb_hrdata[11]``, register clocked at 183.3)
    ======  ========  ===  =========================  =====================================================
 
 Every port path meets setup and hold against the neighbours' edge at both
-corners. The output registers clock at about 183 to 190 ps at FF and drive
+corners. The output registers clock at about 182 to 191 ps at FF and drive
 the pins through an inverter and a buffer, so the flow puts delay on the
-``exp`` and AHB outputs: its constraints give them 58 ps of hold margin,
-counted from their reference register's early arrival at FF, which lies 50
-to 55 ps before the neighbours' edge (the MBD design plan, section Clocks and
-resets). Run 010, with 36 ps counted from the mean, missed hold at FF on 67
-outputs by up to 11.9 ps. The margin that is left, 8.7 ps on ``irq`` at FF,
-is what the chip may lose on these outputs to its own clock skew between an
-mbd instance and its neighbour.
+``exp`` and AHB outputs. Its constraints give them 58 ps of hold margin,
+counted from their reference register's early arrival at FF, which in run
+010 lay 50 to 55 ps before the neighbours' edge (the MBD design plan, section
+Clocks and resets). Run 010, with 36 ps counted from the mean, missed hold at
+FF on 67 outputs by up to 11.9 ps. The margin that is left, 8.8 ps on
+``ahb_hrdata[11]`` at FF, is what the chip may lose on these outputs to its
+own clock skew between an mbd instance and its neighbour.
 
 Capture window
 --------------
@@ -260,25 +259,25 @@ pin                        shift                                           funct
 ``clk_core``, ``clk_fab``  100 MHz each (10 ns), from their pins           1.0 GHz, 400 MHz
 =========================  ==============================================  ================
 
-SDFH has only a QN output, so every chain inverts at every flop. Run 008's
+SDFH has only a QN output, so every chain inverts at every flop. Run 021's
 chains hold no other inverter, so a chain of odd length returns the pattern
 inverted.
 
-.. table:: Chains, run 008
+.. table:: Chains, run 021
 
-   =============================  ========  =====  ========================
-   chains                         clock     flops  scan_out against scan_in
-   =============================  ========  =====  ========================
-   0, 2, 4, 6, 9, 11, 13          clk_core  433    inverted
-   1, 3, 5, 7, 8, 10, 12, 14, 15  clk_core  434    true
-   16                             clk_fab   84     true
-   =============================  ========  =====  ========================
+   ================================  ========  =====  ========================
+   chains                            clock     flops  scan_out against scan_in
+   ================================  ========  =====  ========================
+   0, 2, 5, 8, 10, 13                clk_core  433    inverted
+   1, 3, 4, 6, 7, 9, 11, 12, 14, 15  clk_core  434    true
+   16                                clk_fab   86     true
+   ================================  ========  =====  ========================
 
 The chains follow placement, so their lengths and inversions must be read
 again from each run's netlist. ``make scan-sim`` (``scripts/scan_sim``) traces
 every chain in the final netlist, shifts a random pattern through it at
 100 MHz in Icarus and checks that the pattern returns after the chain's length
-with the chain's inversion. On run 008's netlist all 17 chains pass (7,021
+with the chain's inversion. On run 021's netlist all 17 chains pass (7,024
 flops in chains). Capture is not simulated, and no capture mode is
 constrained, since sign-off times the functional and shift modes only.
 
@@ -313,17 +312,17 @@ must keep that pitch, and a mirrored instance has a different pattern, which
 the chip's grid must follow.
 
 The static drop inside the block is measured with ideal supplies at the 23
-pin straps of each net, at TT, with the workload run's power (192.2 mW per
-instance on run 011) and every macro taken as active. The limit is 2% on each
+pin straps of each net, at TT, with the workload run's power (193.4 mW per
+instance on run 021) and every macro taken as active. The limit is 2% on each
 rail.
 
-.. table:: Static drop, run 011 (sign-off ``ir``)
+.. table:: Static drop, run 021 (sign-off ``ir``)
 
    ====  ===============  ============================================
    rail  drop             worst point
    ====  ===============  ============================================
-   VDD   1.13% (7.89 mV)  the sketch macro of row 1
-   VSS   1.18% (8.23 mV)  the sketch macro of row 1
+   VDD   1.13% (7.92 mV)  the sketch macro of row 1
+   VSS   1.18% (8.26 mV)  the sketch macro of row 1
    ====  ===============  ============================================
 
 Run 008 read 1.92% on VSS at a clock buffer in the row under a ring macro.
@@ -332,8 +331,8 @@ row back its M5 vias (the MBD design plan, section Power).
 
 In a hierarchy the levels' drops add. The block's figures start from ideal
 pins, so the chip's own drop from its bumps to mbd's M9 straps comes on top,
-and the chip must keep its share within the rest of the 2%. On run 011's
-figures that rest is 0.87% (6.1 mV) on VDD and 0.82% (5.8 mV) on VSS at TT.
+and the chip must keep its share within the rest of the 2%. On run 021's
+figures that rest is 0.87% (6.1 mV) on VDD and 0.82% (5.7 mV) on VSS at TT.
 
 Halos and keep-outs
 -------------------
@@ -415,7 +414,7 @@ it compares. At the top, give ``rst_core_n`` and ``ahb_hresetn`` their bound
 to the synchronizers from the flat netlist, or read their setup arcs as
 including our clock arrival. ``make model-check-bad`` must see it reject a
 model whose setup arc on ``dsc_len`` is 50 ps late, and early models that hold
-the late clock-to-output arcs. On run 011 every port group lies within 2.1 ps
+the late clock-to-output arcs. On run 021 every port group lies within 2.6 ps
 of flat timing at SS and FF (0.0 ps on the inputs, the resets included), so
 the chip may time mbd's ports on the abstract and the two models.
 
@@ -425,13 +424,13 @@ What rests on estimates
 * The SRAM macros have one Liberty view, a typical one, for every corner, so
   their delays are the same at SS and FF. The constraints derate them by 0.90
   early and 1.10 late, twice the cells' margin. Every path into or out of a
-  macro rests on this, as do the SRAM hold margin and clock lead (run 011:
-  43.1 ps ahead of the flop mean at SS, in the plan's 35 to 50 ps) and
+  macro rests on this, as do the SRAM hold margin and clock lead (run 021:
+  47.5 ps ahead of the flop mean at SS, in the plan's 35 to 50 ps) and
   the sketch's read-add-write stage with its macro clock-to-output of about
   240 ps.
 * The timing models carry no derate, so the chip's derates apply to their
   arcs, and the doubled SRAM derate inside the block is lost there.
-* Of run 011's 192.2 mW, 174.8 mW is macro power, which is only what the
+* Of run 021's 193.4 mW, 174.8 mW is macro power, which is only what the
   macros' Liberty states plus 5 mW for each fakeram_256x64 and 3 mW for each
   fakeregfile_128x64, all taken as active. The power and the static drop are
   estimates for that reason, and the workload's activity comes from a run
@@ -441,7 +440,7 @@ What rests on estimates
   so sign-off traced the metal to the cells' pins instead.
 * ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
   same extraction.
-* The neighbours' FF latency (238.7 ps on run 011) is scaled from our own
+* The neighbours' FF latency (240.9 ps on run 021) is scaled from our own
   tree, not given by the neighbours.
 
 Release 1.1

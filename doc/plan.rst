@@ -235,10 +235,10 @@ detour stays. The global-route stage therefore ends with
 load a buffer or a clock gate, the SRAM branch aside, since it is balanced
 against the flop mean) whose route runs 10 um or more over its pins'
 spanning tree is made anew, and the incremental global route lays it
-directly. On run 019's global-route database that found four nets (the worst
-from 123.7 to 49.0 um), and the capture clock at
-``u_topk/table_rd_data[38]`` came 31.7 ps earlier on global-route
-parasitics, at the tree's estimate. No layout has been routed from it yet.
+directly. On the global-route database of release 1.0.1 that finds four
+nets (the worst from 123.7 to 49.0 um), and the capture clock at
+``u_topk/table_rd_data[38]`` comes 31.7 ps earlier on global-route
+parasitics, at the tree's estimate.
 
 A trim stage between the ECO and the final stage then reads the ECO's
 layout extracted, in a session of its own, and brings the skew inside its
@@ -249,20 +249,15 @@ footprint, pins and wires, so the timing read after the swap is the
 layout's. A swap stays only while setup out of and hold into the cluster's
 SRAMs keep 2 ps and the SRAM lead stays at 35 ps or more.
 
-Run 020 tried both mends on a layout whose ECO stage ran a changed copy of
-the frozen ECO script (the direct route made there, before the port lift),
-so that layout is a trial and no release. There the four nets routed
-directly took the latest flop from 373.0 to 350.0 ps, 8 ps later than the
-ECO's estimate for the leaves of table group 2, and the trim stage's four
-swaps took the skew from 83.1 to 77.7 ps (``scripts/clock_report`` passed:
-port registers 307.0 to 343.5 ps, SRAM lead 46.5 ps). Taking lift buffers out
-of the late leaves was tried there too and dropped: a leaf that comes
-earlier launches earlier into every flop outside it, and the scan hops
-between the table groups' leaves have little hold to spare (four of seven
-late leaves would have missed hold at FF by 0.4 to 8.7 ps), and the detailed
-route of the joined nets on the reloaded layout marked 107 violations on
-unchanged wires in its first pass and did not converge in the time a stage
-can take.
+On release 1.0.1's layout (run 021) the routed database read 346.2 ps of
+insertion and 79.3 ps of skew at SS before the ECO; the trim stage swapped
+two buffers and stopped at 77.7 ps, and the clock report on the final layout
+read 347.6 ps and 77.7 ps, port registers 304.2 to 339.8 ps and an SRAM lead
+of 47.5 ps. The trim stage moves only the SRAM end of the skew. The late end
+has no such lever: the clock buffers are SLVT already, and taking a lift
+buffer out of a late leaf makes it launch earlier into every flop outside
+it, where the scan hops between the table groups' leaves have little hold
+to spare (run 020).
 
 ``clk_fab`` is a small tree in the north-west corner. In shift mode both
 clocks come from their pins at 100 MHz.

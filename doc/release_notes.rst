@@ -297,7 +297,8 @@ Releases 1.0.1 and 1.1.1
 ------------------------
 
 Releases 1.0.1 and 1.1.1 are releases 1.0 and 1.1 with two defects mended,
-laid out again from the mended RTL. They are in progress and not signed off.
+laid out again from the mended RTL. Release 1.0.1 is signed off, and
+release 1.1.1 is in progress.
 Nothing changes at the ports, in the registers (``ID.version`` stays 1 and
 2), in the frame or in any latency.
 
@@ -328,6 +329,20 @@ more than release 1.0's, both outside the frozen scripts: the global-route
 stage ends with a direct route of each detoured trunk clock net, and a trim
 stage after the ECO makes the earliest SRAM clusters later by Vt swaps while
 the skew is over 78 ps. Run 020 records the cause and a trial of both mends.
+
+Run 021 laid release 1.0.1 out with those stages. It reads ``SIGNOFF PASS
+mbd: 28 passed`` with setup +12.0 ps at SS and hold +1.3 ps at FF, the
+release run reads ``SIGNOFF PASS mbd: 29 passed`` with the record compared,
+and its clock report reads 347.6 ps of insertion and 77.7 ps of skew at SS
+after two trim swaps. Every project check passed on it. The README's table
+gives its figures, and the run record gives the commits and the steps.
+
+Release 1.1.1's ECO stopped in run 021. The frozen held-wire routing could
+not clear a spacing violation on M3 between the released net ``net9193``,
+which the ECO routes again, and a VSS via of the power grid beside that
+net's pin ``_54978_/A1``, since it lets go only signal nets that a violation
+names. Release 1.1 stays the signed-off layout with continuous capture
+until release 1.1.1 is made.
 
 Release 1.2 (1.1 GHz grade)
 ---------------------------

@@ -11,49 +11,55 @@ the fabric clock.
 The block is hardened flat in ASAP7 at the SS corner (0.63 V, 100 C) on a die
 of 250.614 x 156.600 um, with 22 SRAM macros (18 fakeram_256x64 for the ring
 and the flow log, 4 fakeregfile_128x64 for the sketch). `clk_core` runs at
-1.0 GHz in releases 1.0 and 1.1 and at 908 ps in release 1.2, the 1.1 GHz
+1.0 GHz in releases 1.0, 1.0.1 and 1.1 and at 908 ps in release 1.2, the 1.1 GHz
 grade. `clk_fab` runs at 400 MHz.
 
-<img src="doc/layout_eco1.png" width="560" alt="Release 1.1 layout">
+<img src="doc/layout_101.png" width="560" alt="Release 1.0.1 layout">
 
-Release 1.1's final layout from run 013, drawn by
-`scripts/layout_picture.py --start` against release 1.0's database. The 273
-cells of the ECO are the red squares, most of them in the north-west beside
-the register file and the AHB bridge.
+Release 1.0.1's final layout from run 021, drawn by
+`scripts/layout_picture.py`. Cells are coloured by unit, and the clock tree
+and repair buffers are grey. The ring band of 16 macros fills the
+north-east, the west column holds the ingest, lanes and registers, and the
+south strip holds the topk table, the sketch and log macros and the export.
 
 ## Targets and results
 
-Each figure names the run it comes from. Release 1.1 is an ECO on release
-1.0's layout, so the rows at the end of the table apply to it alone.
+Each figure names the run it comes from. Release 1.0.1 is laid out from
+the mended RTL in run 021 and takes the place of release 1.0 (run 011),
+whose figures stay in that run's record and in the MBD release notes.
+Release 1.1.1 has no layout yet, so the release 1.1 column gives the last
+signed-off layout with continuous capture, made before the two mends.
+Release 1.1 is an ECO on release 1.0's layout, so the rows at the end of the
+table apply to it alone.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 |
+| target | limit | release 1.0.1 | release 1.1 (run 013, before the mends) | release 1.2 (open) |
 |---|---|---|---|---|
-| standard cells | about 50,000 (the size check allows 75,000) | 47,162 synthesized, 50,195 placed and routed (run 011); 47,284 synthesized from the mended RTL (run 019) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013); 46,897 from the mended RTL (run 019) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4); 46,897 from the mended RTL (run 019) |
-| SRAM macros | 22 | 22 (run 011) | 22, none added (run 013) | 22 (run 017) |
+| standard cells | about 50,000 (the size check allows 75,000) | 47,284 synthesized, 50,781 placed and routed (run 021) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013); 46,897 from the mended RTL (run 019) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4); 46,897 from the mended RTL (run 019) |
+| SRAM macros | 22 | 22 (run 021) | 22, none added (run 013) | 22 (run 017) |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 (run 001) | 32 (run 001) | 32 (run 001) |
-| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +14.4 ps func, +56.4 ps shift (run 011) | +14.4 ps (run 013) | +13.1 ps func (run 018, trial 4); +3.4 ps in run 017 |
-| hold at SS and FF | >= 0 | +3.1 ps at FF (run 011) | +3.1 ps at FF (run 013) | +0.6 ps at FF on `scan_in[9]` (run 018, trial 4); -4.4 ps in run 017 |
-| rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 011) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 017) |
-| export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 011) | 1,000 (run 013) | 1,000 (run 017) |
-| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 011) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 017) |
-| bench | pass | pass, workload run 6,343 cycles (run 011); the mended RTL passes 16 of 16 with the row order test, and the bridge's reset bench passes (run 019) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
-| coverage | 90% of lines and branches | 99.7% and 99.7% (run 011) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 017) |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 95% (run 011), the survivor proved never to reach a port (run 013) | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 017) |
-| outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 51.3% starting utilization (run 011) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
-| SLVT share | at most 25% of cells | 2.04% (run 011) | 2.03% (run 013) | 2.68% (run 018, trial 4) |
-| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 345.5 and 75.6 ps, at FF 235.6 and 56.8 ps (run 011) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | 343.8 and 72.3 ps, at FF 236.7 and 55.7 ps (run 018, trial 4) |
-| port registers at SS | 300 to 350 ps | 307.7 to 341.4 ps (run 011) | 308.8 to 342.5 ps (run 013) | 302.4 to 330.6 ps (run 018, trial 4) |
-| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 43.1 ps (run 011) | 43.6 ps (run 013) | 42.2 ps (run 018, trial 4) |
-| port paths against the neighbours' 350 ps | >= 0 | setup +77.0 ps at SS, hold +8.7 ps at FF on `irq` (run 011) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +30.8 ps at SS on `dsc_len[13]`, hold +5.1 ps at FF on `exp_data[47]` (run 018, trial 4) |
-| hold-buffer area | under 10% of cell area | 3.48% (run 011) | 3.46% (run 013) | 3.09% (run 018, trial 4) |
-| clock slew at TT | 60 ps on clock pins | 58.0 ps (run 011) | 58.1 ps (run 013) | 51.0 ps (run 018, trial 4) |
-| signal slew | 320 ps | no pin over (run 011) | sign-off passed (run 013) | no pin over, worst 296.4 ps at FF (run 018, trial 4) |
-| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 011) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (runs 017 and 018) |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 011) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 018, trial 4) |
-| scan shift | every chain | 17 of 17 chains (run 011) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 018, trial 4) |
-| reset to known outputs | both resets, and each alone | pass (run 011) | pass (run 013) | pass (run 018, trial 4) |
-| boundary models against flat timing | within 5 ps | within 2.1 ps at SS and FF (run 011) | pass (run 013) | within 5 ps (run 018, trial 4) |
-| power at TT, workload run | estimate, no limit | 192.2 mW, 174.8 mW of it in the macros (run 011) | 192.5 mW (run 013) | 209.6 mW (run 017) |
+| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +12.0 ps func, +70.2 ps shift (run 021) | +14.4 ps (run 013) | +13.1 ps func (run 018, trial 4); +3.4 ps in run 017 |
+| hold at SS and FF | >= 0 | +1.3 ps at FF (run 021) | +3.1 ps at FF (run 013) | +0.6 ps at FF on `scan_in[9]` (run 018, trial 4); -4.4 ps in run 017 |
+| rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 021) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 017) |
+| export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 021) | 1,000 (run 013) | 1,000 (run 017) |
+| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 021) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 017) |
+| bench | pass | 16 of 16 items, workload run 6,343 cycles, with the row order test; the bridge's reset bench, 14,664 scenarios (run 021) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
+| coverage | 90% of lines and branches | 99.7% and 99.6% (run 021) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 017) |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (run 021); the export's survivor is proved never to reach a port, and the other is caught by the four-state reset simulation | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 017) |
+| outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 54.0% cell utilization at the end (run 021) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
+| SLVT share | at most 25% of cells | 2.14% (run 021) | 2.03% (run 013) | 2.68% (run 018, trial 4) |
+| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 347.6 and 77.7 ps, at FF 239.2 and 63.2 ps (run 021) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | 343.8 and 72.3 ps, at FF 236.7 and 55.7 ps (run 018, trial 4) |
+| port registers at SS | 300 to 350 ps | 304.2 to 339.8 ps (run 021) | 308.8 to 342.5 ps (run 013) | 302.4 to 330.6 ps (run 018, trial 4) |
+| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 47.5 ps (run 021) | 43.6 ps (run 013) | 42.2 ps (run 018, trial 4) |
+| port paths against the neighbours' 350 ps | >= 0 | setup +78.4 ps at SS on `exp_ready`, hold +8.8 ps at FF on `ahb_hrdata[11]` (run 021) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +30.8 ps at SS on `dsc_len[13]`, hold +5.1 ps at FF on `exp_data[47]` (run 018, trial 4) |
+| hold-buffer area | under 10% of cell area | 3.95% (run 021) | 3.46% (run 013) | 3.09% (run 018, trial 4) |
+| clock slew at TT | 60 ps on clock pins | 57.7 ps (run 021) | 58.1 ps (run 013) | 51.0 ps (run 018, trial 4) |
+| signal slew | 320 ps | no pin over, worst 292.1 ps at FF (run 021) | sign-off passed (run 013) | no pin over, worst 296.4 ps at FF (run 018, trial 4) |
+| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 021) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (runs 017 and 018) |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 021) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 018, trial 4) |
+| scan shift | every chain | 17 of 17 chains (run 021) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 018, trial 4) |
+| reset to known outputs | both resets, and each alone | pass, and both toggles of the AHB bridge are known and 0 after both resets (run 021) | pass (run 013) | pass (run 018, trial 4) |
+| boundary models against flat timing | within 5 ps | within 2.6 ps at SS and FF (run 021) | pass (run 013) | within 5 ps (run 018, trial 4) |
+| power at TT, workload run | estimate, no limit | 193.4 mW, 174.8 mW of it in the macros (run 021) | 192.5 mW (run 013) | 209.6 mW (run 017) |
 | final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items (run 013) | 6 of 6 items (run 017) |
 | bad register files caught by the bench | every one | not applicable | 10 of 10 (run 013) | 10 of 10 at 908 ps (run 018, working tree) |
 | `LAST_FRAME` count wrap | proved from any start value | not applicable | proved, the saturating bad count fails (run 013) | not applicable (release 1.1's proof holds for its RTL) |
@@ -64,57 +70,43 @@ Each figure names the run it comes from. Release 1.1 is an ECO on release
 
 ## Status
 
-**Release 1.0** is signed off. It is declared on run 011, whose `make
-signoff SIGNOFF_ARGS=--record` in a clean clone built synthesis to detailed
-routing at commit 435a3a3 and the ECO stage, the final stage, the sign-off
-run, the views and every project check at commit cdb24cf. `signoff run
-signoff/mbd.toml --release` on that layout, in the clone brought to commit
-a88275e (pending list emptied, run record kept), reads `SIGNOFF PASS mbd: 28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` with
-the record compared (19 of 19 figures). Run 013 built release 1.0 again from
-an empty build folder, read `SIGNOFF PASS mbd: 28 passed` with the lock check
-passed, and gave run 011's figures again exactly. Release 1.0's figures in the
-table are run 011's.
+**Release 1.0.1** is signed off. It is release 1.0 with the two defects
+mended (the MBD design review, rows D10 and D11): rows that cover all
+queues every 8 rows in any order form whole sweeps, and an AHB reset just
+after a core reset no longer repeats the last register write. It is
+declared on run 021. The flow's stages up to the tree are run 019's, built
+from an empty folder at commit 84e5c45, whose inputs have the same content
+at the commits below, so the stamps kept them; global routing with the
+direct route of detoured trunk clock nets, detailed routing, the frozen ECO
+stage, the trim stage and the final stage ran in run 021 (c321fa6, and the
+trim and final stages at 454ffd4, which changes only a comment in the trim
+script). At commit 152f036, where every stage reads up to date, `signoff
+run signoff/mbd.toml --record` reads `SIGNOFF PASS mbd: 28 passed` with
+the lock check passed, and every project check of `make signoff` for
+release 1.0.1 passed with its bad cases. `signoff run signoff/mbd.toml
+--release` on that layout at commit fcfa97f, which holds the record, reads
+`SIGNOFF PASS mbd: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with the record compared (21 of 21 figures). The clock report's miss on run 019's layout (373.0 ps and
+106.3 ps) came from a trunk net that the first global route detoured (the
+MBD design review, row D12); it is mended in the global-route stage and
+reads 347.6 ps and 77.7 ps at SS here.
 
-**Release 1.1** is signed off. Run 013 was `make signoff SIGNOFF_ARGS=--record`
-in a clean clone with the locked limits beside it, and built release 1.1 at
-commit 825b5ab from its first stage. It read `SIGNOFF PASS mbd_eco1: 29
-passed` with the lock, frozen and goals checks included, every project check
-and bad case of both releases passed, and the run ended with `signoff: every
-step passed`. `signoff run signoff/mbd_eco1.toml --release` on that layout, in
-the same clone at 825b5ab, reads `SIGNOFF PASS mbd_eco1: 30 passed; not
-applicable: antenna, rebuilt, levels, faults` with the record compared (19 of
-19 figures). Release 1.1's figures in the table come from run 013 at
-825b5ab.
+**Release 1.1.1** is open and not signed off. Its ECO (`make eco1`, the
+frozen scripts in `eco/`) stopped on release 1.0.1's layout in run 021.
+The held-wire routing ended each of its three rounds with a spacing
+violation on M3 between the released net `net9193`, which the ECO routes
+again, and a VSS via of the power grid at (106.73, 45.34) um, beside that
+net's pin `_54978_/A1`. The frozen script lets go only the nets that a
+violation names, and a supply net is never let go. Round 1 ended with one
+M3 spacing violation, and rounds 2 and 3 with two and three, each at that
+spot, so the stage failed with `FLW-1201`. Release 1.1.1's sources pass their checks
+(bench variants 10 of 10 and the frame-count proof in run 021, the
+function checks in run 019). Until release 1.1.1 is signed off, release
+1.1 stays the signed-off layout with continuous capture, with both
+defects.
 
-Both releases carry two defects that were found after them (the MBD design
-review, rows D10 and D11). Rows that cover all queues every 8 rows in an
-order other than 0 to 7 never form a sample, so a triggered window never
-freezes, and an AHB reset asserted in the few ns after a core reset ends can
-make the core perform the last register write again. **The mended RTL**
-(commit 3dbd340, with the model and bench at a19adf6) fixes both. Its
-function checks pass for both releases' configurations, the grade's bench
-passes at 908 ps, and the lock and size checks of each configuration pass on
-its synthesis (run 019). Its layouts, to be releases 1.0.1 and 1.1.1 once
-signed off, are not finished. Run 019 built release 1.0.1 from an empty
-build folder (synthesis to detailed routing at commit 84e5c45, the steps at
-ca0f2a8), and its sign-off run reads `SIGNOFF PASS mbd: 28 passed` with the
-lock check, setup +9.7 ps at SS and hold +2.4 ps at FF, but its clock report
-misses: insertion 373.0 ps and skew 106.3 ps at SS against 350 and 80
-(`signoff/pending`). Run 020 found the cause: the first global route took
-one trunk net of the register tree 123 um round the channel between the
-SRAM rows (62 um by its pins' spanning tree), 28 ps late at its 333 flops,
-which neither the tree stage nor the frozen ECO stage can see (the MBD
-design review, row D12). The global-route stage now routes such nets again
-directly (`flow/grt_clock.tcl`, judged at global route only), and a new
-trim stage brings the skew inside its limit from the SRAM end by Vt swaps.
-Run 020's trial layout, whose ECO stage ran a changed copy of the frozen ECO
-script and is therefore no release layout, read 350.0 ps and 77.7 ps with
-both mends; its sign-off run failed only on the lock, and every layout check
-passed on it, the four-state reset simulation with its new toggle check
-among them. No layout has been routed from the new global-route stage yet.
-Until releases 1.0.1 and 1.1.1 are signed off, releases 1.0 and 1.1 stay
-the signed-off layouts, with both defects.
+Releases 1.0 and 1.1 (runs 011 and 013) were signed off and carry both
+defects. Release 1.0.1 takes the place of release 1.0.
 
 **Release 1.2**, the 1.1 GHz grade, is open and not signed off. Its flow now
 repairs the routed layout on extracted parasitics and routes it again
@@ -128,10 +120,10 @@ compared with release 1.1's and `signoff run signoff/mbd_1100mhz.toml
 --release` on that layout. Run 017, the last clean run (commit ec8ee34, no
 repair after routing), read `SIGNOFF FAIL mbd_1100mhz: 28 passed; failed:
 slack` with setup +3.4 ps and hold -4.4 ps at FF. The 1.2 column gives
-trial 4's figures where it measured them and run 017's elsewhere.
+trial 4's figures where it measured them and run 017's elsewhere; both ran
+on the RTL before the two mends.
 
-`signoff/pending` lists the clock report's miss on release 1.0.1's layout
-(run 019), with its cause (run 020). Only a `SIGNOFF PASS` from the machine's `signoff` command signs
+`signoff/pending` lists release 1.1.1's stopped ECO route. Only `SIGNOFF PASS` from the machine's `signoff` command signs
 a release off.
 
 ## Closed and open
@@ -151,6 +143,8 @@ Closed:
   in any order now form whole sweeps, and the AHB bridge's toggles return to
   0 in a reset only once the other domain is sure to see it. Each mend has a
   test that fails on the RTL before it (run 019).
+- Release 1.0.1, the mended RTL laid out with the clock mends of row D12
+  (run 021), with its sign-off run, release run and every project check.
 - The size check against the specification's 50,000 cells (a bar of 75,000):
   47,284, 46,897 and 46,897 synthesized cells for releases 1.0 and 1.1 and
   the grade on the mended RTL, with the lock check passed (run 019).
@@ -161,14 +155,13 @@ Closed:
 
 Open:
 
-- Releases 1.0.1 and 1.1.1, the layouts of the mended RTL. Release 1.0.1's
-  clock report misses insertion and skew (373.0 and 106.3 ps at SS, run
-  019). The cause is read and the mends are in the flow (run 020), but no
-  layout has been routed from the new global-route stage. Next: `make
-  signoff SIGNOFF_ARGS=--record` from the global-route stage on (about six
-  hours here) or from an empty build folder, at one commit, release 1.1.1's
-  ECO and checks, `signoff run --release` for both configurations, and the
-  integration notes' figures from that layout.
+- Release 1.1.1, the ECO on release 1.0.1's layout. The frozen routing
+  script could not clear one spacing violation between the released net
+  `net9193` and a VSS via at (106.73, 45.34) um (run 021). Next: a scripted
+  step outside the frozen scripts that gives the router room there (the
+  held wires beside that pin let go with their guides) ahead of the frozen
+  routing, then the ECO's sign-off run, checks, views comparison and
+  release run.
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
   015). The grade's constraint set, flow configuration with
   its repair on the extracted layout, sign-off configuration and make
@@ -183,25 +176,24 @@ Open:
 Noticed and left alone (the MBD release notes give the cause and the figures
 of each):
 
-- The clock margins are thin in both releases. Skew at SS is 75.6 ps of 80 in
-  release 1.0 and 75.8 ps in release 1.1, insertion 345.5 and 346.6 ps of
-  350, clock slew 58.0 and 58.1 ps of 60, and hold at FF +3.1 ps.
+- The clock margins are thin. In release 1.0.1 skew at SS is 77.7 ps of 80
+  after the trim stage, insertion 347.6 ps of 350, clock slew 57.7 ps of 60,
+  and hold at FF +1.3 ps (run 021).
 - Release 1.0's ECO stage routes the whole layout again (3,011 s in run 011,
-  7,090 s in run 019) and is not an incremental ECO.
-- On run 020's trial layout the insertion stood at the limit itself
-  (350.0 ps), set by the leaves of table group 2 below a net that was routed
-  directly, 8 ps later than the estimate. The trim stage can only move the
-  SRAM end of the skew; taking lift buffers out of late leaves was tried and
-  dropped, since the scan hops between the table groups' leaves have too
-  little hold and the router did not converge on the reloaded layout.
+  6,268 s in run 021) and is not an incremental ECO.
+- The trim stage moves only the SRAM end of the skew. The late end has no
+  such lever: the clock buffers are SLVT already, and taking lift buffers
+  out of late leaves was tried and dropped (run 020), since the scan hops
+  between the table groups' leaves have too little hold and the router did
+  not converge on the reloaded layout.
 - The synthesized count (47,284 on the mended RTL, 47,162 in run 011) is
   about 5% under the 50,000 estimate, and `TOP_ENTRIES` was not moved after
   the topk change.
 - The export's `tag_last` mutant survives sign-off's mutation check (104 in
-  run 019's draw, 105 before). It is proved never to reach a port after a
+  the draws of runs 019 and 021, 105 before). It is proved never to reach a port after a
   core reset of the minimum length, and the proof's invariants fit that
   mutant alone.
-- Mutant 20 of run 019's draw survives too. It keeps the core from ever
+- Mutant 20 of the draws of runs 019 and 021 survives too. It keeps the core from ever
   clearing the acknowledge toggle, which matters only for the toggle's
   unknown power-up value, so no two-state run can see it. The four-state
   reset simulation now catches it on a synthesized netlist of the mutant.
@@ -277,7 +269,7 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 
 | folder | contents |
 |---|---|
-| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0 and 1.1 and of the grade's runs 017 and 018 |
+| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0, 1.1 and 1.0.1 and of the grade's runs 017 and 018 |
 | `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing) and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
