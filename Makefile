@@ -426,11 +426,21 @@ eco1-place: eco1-change
 		$(ECO1_ENV) $(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1 && \
 		test -f $(ECO1_RESULTS)/5_1_eco1.odb'
 
+# A routing that ends with violations on the ECO's nets (FLW-1201) is followed by eco/eco1_release.py, which lets
+# go the held nets around them, and by one more routing; the first routing's reports are kept as *_first.rpt
 eco1-route: eco1-place
-	@$(ECO1_STAGE) route $(ECO1_RESULTS)/5_route.odb place "$(SETTINGS)" eco/fix_kept.py eco/eco1_route.tcl -- \
-		sh -c 'rm -f $(ECO1_RESULTS)/5_route.odb && \
+	@$(ECO1_STAGE) route $(ECO1_RESULTS)/5_route.odb place "$(SETTINGS)" eco/fix_kept.py eco/eco1_route.tcl \
+		eco/eco1_release.py -- \
+		sh -c 'rm -f $(ECO1_RESULTS)/5_route.odb $(ECO1_REPORTS)/eco1_drc.rpt $(ECO1_REPORTS)/*_first.rpt \
+			$(ECO1_REPORTS)/eco1_release.rpt $(ECO1)/logs/5_3_eco1_route_again.log && \
 		openroad -python -no_init -exit eco/fix_kept.py $(ECO1_RESULTS)/5_1_eco1.odb $(ECO1_RESULTS)/5_1_eco1_held.odb && \
-		$(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route && \
+		if ! $(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_2_eco1_route; then \
+			cp $(ECO1_REPORTS)/eco1_drc.rpt $(ECO1_REPORTS)/eco1_drc_first.rpt && \
+			cp $(ECO1_REPORTS)/eco1_route_rounds.rpt $(ECO1_REPORTS)/eco1_route_rounds_first.rpt && \
+			openroad -python -no_init -exit eco/eco1_release.py $(ECO1_RESULTS)/5_1_eco1_held.odb \
+				$(ECO1_REPORTS)/eco1_drc_first.rpt $(ECO1)/logs/5_2_eco1_route.log $(ECO1_REPORTS)/eco1_release.rpt && \
+			$(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1_route.tcl RUN_LOG_NAME_STEM=5_3_eco1_route_again; \
+		fi && \
 		test -f $(ECO1_RESULTS)/5_route.odb && cp $(ECO1_RESULTS)/0_start.sdc $(ECO1_RESULTS)/5_route.sdc'
 
 # The frozen flow's final stage on the ECO's routed database
