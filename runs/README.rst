@@ -269,3 +269,16 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,949.7
      - 021_release_101.rst
+   * - 022
+     - release 1.1.1 (release 1.1's ECO on release 1.0.1's layout)
+     - run 021's ECO placement; held-wire routing with the held nets around
+       its one stuck marker let go, then final; ``SIGNOFF FAIL mbd_eco1``:
+       the re-arm misses on the final netlist (gatesim, equiv, rtl, power,
+       ir) and one clock leaf's TT slew (73.2 ps, open)
+     - +10.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 6,984.7
+     - 022_release_111.rst
