@@ -278,6 +278,27 @@ faults that we found while writing the specification and the RTL.
      - ``scripts/clock_report`` on the final layout: passes on release
        1.0.1 (run 021), 347.6 ps of insertion and 77.7 ps of skew at SS
        after two trim swaps.
+   * - D13
+     - high
+     - Release 1.1's change ORs the re-arm into the CTRL.ARM command net
+       that ``eco/locate.py`` finds. Release 1.0.1's netlist builds the
+       trigger's next state from that net and, beside it, from one of its
+       inputs (``_16808_``), so on release 1.1.1 the state stays done after
+       a done cycle with ``AUTO_ARM`` set (run 022).
+     - Open: cut the re-arm into the state logic where the mended netlist
+       takes the arm condition, in a step outside the frozen scripts.
+     - Sign-off's gatesim, equiv and rtl checks on release 1.1.1's final
+       netlist: fail (run 022).
+   * - D14
+     - medium
+     - The frozen ECO hangs eight new flops on the clk_core leaf
+       ``net10508`` of release 1.0.1's layout, four of them 7 to 19 um from
+       its released sinks; the leaf's wire grows from 66 to 94 um and its
+       clock slew at TT from 40 to 73.2 ps (run 022).
+     - Open: hang the far new flops on other ungated leaves nearby, ahead
+       of routing.
+     - Sign-off's clock slew at TT on release 1.1.1: 73.2 ps against 60
+       (run 022).
 
 
 Release 1.1

@@ -298,7 +298,7 @@ Releases 1.0.1 and 1.1.1
 
 Releases 1.0.1 and 1.1.1 are releases 1.0 and 1.1 with two defects mended,
 laid out again from the mended RTL. Release 1.0.1 is signed off, and
-release 1.1.1 is in progress.
+release 1.1.1 is laid out but not signed off.
 Nothing changes at the ports, in the registers (``ID.version`` stays 1 and
 2), in the frame or in any latency.
 
@@ -337,12 +337,22 @@ and its clock report reads 347.6 ps of insertion and 77.7 ps of skew at SS
 after two trim swaps. Every project check passed on it. The README's table
 gives its figures, and the run record gives the commits and the steps.
 
-Release 1.1.1's ECO stopped in run 021. The frozen held-wire routing could
-not clear a spacing violation on M3 between the released net ``net9193``,
-which the ECO routes again, and a VSS via of the power grid beside that
-net's pin ``_54978_/A1``, since it lets go only signal nets that a violation
-names. Release 1.1 stays the signed-off layout with continuous capture
-until release 1.1.1 is made.
+Release 1.1.1 is laid out (run 022) but not signed off. Its held-wire
+routing stops on one spacing marker on release 1.0.1's layout, as in run
+021; a step outside the frozen scripts (``eco/eco1_release.py``) then lets
+go the held nets around the marker, and the frozen routing's second pass
+ends clean. Sign-off fails on that layout for two reasons:
+
+* The re-arm of ``CONFIG.AUTO_ARM`` does not reach the trigger state on the
+  final netlist (gatesim, equivalence and RTL checks; power and drop read the
+  same failed workload run). The change ORs the re-arm into the CTRL.ARM
+  command net, and the mended netlist's state logic also reads one of that
+  net's inputs on its own.
+* The clock leaf to which the frozen ECO hangs eight new flops reads 73.2 ps
+  of slew at TT, over the 60 ps limit; its wire grew from 66 to 94 um.
+
+Release 1.1 stays the signed-off layout with continuous capture until
+release 1.1.1 is signed off. Run 022's record gives the figures.
 
 Release 1.2 (1.1 GHz grade)
 ---------------------------

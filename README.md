@@ -27,8 +27,9 @@ south strip holds the topk table, the sketch and log macros and the export.
 Each figure names the run it comes from. Release 1.0.1 is laid out from
 the mended RTL in run 021 and takes the place of release 1.0 (run 011),
 whose figures stay in that run's record and in the MBD release notes.
-Release 1.1.1 has no layout yet, so the release 1.1 column gives the last
-signed-off layout with continuous capture, made before the two mends.
+Release 1.1.1 is laid out (run 022) but not signed off, so the release 1.1
+column gives the last signed-off layout with continuous capture, made before
+the two mends; run 022's figures are in its run record.
 Release 1.1 is an ECO on release 1.0's layout, so the rows at the end of the
 table apply to it alone.
 
@@ -92,18 +93,20 @@ MBD design review, row D12); it is mended in the global-route stage and
 reads 347.6 ps and 77.7 ps at SS here.
 
 **Release 1.1.1** is open and not signed off. Its ECO (`make eco1`, the
-frozen scripts in `eco/`) stopped on release 1.0.1's layout in run 021.
-The held-wire routing ended each of its three rounds with a spacing
-violation on M3 between the released net `net9193`, which the ECO routes
-again, and a VSS via of the power grid at (106.73, 45.34) um, beside that
-net's pin `_54978_/A1`. The frozen script lets go only the nets that a
-violation names, and a supply net is never let go. Round 1 ended with one
-M3 spacing violation, and rounds 2 and 3 with two and three, each at that
-spot, so the stage failed with `FLW-1201`. Release 1.1.1's sources pass their checks
-(bench variants 10 of 10 and the frame-count proof in run 021, the
-function checks in run 019). Until release 1.1.1 is signed off, release
-1.1 stays the signed-off layout with continuous capture, with both
-defects.
+frozen scripts in `eco/`) now routes on release 1.0.1's layout (run 022, at
+commit dcea778): the frozen held-wire routing stops on one spacing marker,
+as in run 021, `eco/eco1_release.py` lets go the 142 held nets around it,
+and the frozen routing's second pass clears every violation. `signoff run
+signoff/mbd_eco1.toml --record` on that layout reads `SIGNOFF FAIL
+mbd_eco1: 23 passed; failed: gatesim, equiv, rtl, power, ir; open: clocks`.
+On the final netlist the state stays done after a done cycle with
+`CONFIG.AUTO_ARM` set, where the patched RTL re-arms: the change's re-arm,
+cut into the command net that `eco/locate.py` finds, does not reach the
+trigger state of release 1.0.1's netlist. And the leaf to which the ECO
+hangs eight new flops reads 73.2 ps of clock slew at TT (limit 60). Timing
+(+10.3 ps setup, +1.8 ps hold), the frozen layout, routing, DRC and the
+layout checks that ran pass. Until release 1.1.1 is signed off, release 1.1
+stays the signed-off layout with continuous capture, with both defects.
 
 Releases 1.0 and 1.1 (runs 011 and 013) were signed off and carry both
 defects. Release 1.0.1 takes the place of release 1.0.
@@ -123,7 +126,7 @@ slack` with setup +3.4 ps and hold -4.4 ps at FF. The 1.2 column gives
 trial 4's figures where it measured them and run 017's elsewhere; both ran
 on the RTL before the two mends.
 
-`signoff/pending` lists release 1.1.1's stopped ECO route. Only `SIGNOFF PASS` from the machine's `signoff` command signs
+`signoff/pending` lists release 1.1.1's misses of run 022. Only `SIGNOFF PASS` from the machine's `signoff` command signs
 a release off.
 
 ## Closed and open
@@ -155,13 +158,15 @@ Closed:
 
 Open:
 
-- Release 1.1.1, the ECO on release 1.0.1's layout. The frozen routing
-  script could not clear one spacing violation between the released net
-  `net9193` and a VSS via at (106.73, 45.34) um (run 021). Next: a scripted
-  step outside the frozen scripts that gives the router room there (the
-  held wires beside that pin let go with their guides) ahead of the frozen
-  routing, then the ECO's sign-off run, checks, views comparison and
-  release run.
+- Release 1.1.1, the ECO on release 1.0.1's layout. It routes (run 022),
+  and its sign-off run fails: the change's re-arm does not reach the
+  trigger state of release 1.0.1's netlist (gatesim, equivalence, RTL,
+  power and drop), and one clock leaf loaded with eight new flops reads
+  73.2 ps of slew at TT. Next: cut the re-arm into the state logic where
+  the mended netlist takes the arm condition, and hang the far new flops
+  on other leaves, both in steps outside the frozen scripts ahead of
+  routing; then the sign-off run, the remaining layout checks, the views
+  comparison and the release run.
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
   015). The grade's constraint set, flow configuration with
   its repair on the extracted layout, sign-off configuration and make
@@ -247,7 +252,7 @@ of each):
 | `make mutant-proof` | the proof that sign-off's surviving mutant of the export (`tag_last` stuck at 1) never reaches a port after a core reset of the minimum length |
 | `make ahb-reset-race` | the AHB bridge and its reset synchronizers in Icarus through resets of either domain, with up to 1 ns on each reset's and toggle's way to its synchronizer and first stages that resolve a cycle late; `ahb-reset-race-bad` runs it on a bridge without each of its two waits |
 | `make eco1-src`, `make eco1-synth` | the patched release 1.1 sources under `build/mbd_eco1/src`, and their synthesis with the frozen flow |
-| `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing with every kept net held on its released wire, and the frozen final stage, into `build/mbd_eco1/` |
+| `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing with every kept net held on its released wire (if that routing ends with violations on the ECO's nets, `eco/eco1_release.py` lets go the held nets around them and the routing runs once more), and the frozen final stage, into `build/mbd_eco1/` |
 | `make frame-count-proof`, `make bench-variants` | the proof of `LAST_FRAME`'s count from any start value, and the release 1.1 bench against ten bad register files |
 | `make clock-report-eco1` ... `make compare-views-eco1` | each layout check of release 1.0 on the ECO's layout (target name with `-eco1`), and its views against release 1.0's |
 | `make signoff` | release 1.0's flow to GDS, its sign-off run, views and project checks (topk equivalence, mutant proof, the bridge's reset bench, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset), then release 1.1's ECO, sign-off run, proofs, bench variants and the same checks on its layout, each with its bad cases |
@@ -269,8 +274,8 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 
 | folder | contents |
 |---|---|
-| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0, 1.1 and 1.0.1 and of the grade's runs 017 and 018 |
-| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing) and the frame-count proof |
+| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0, 1.1 and 1.0.1, of release 1.1.1's layout of run 022 (not signed off) and of the grade's runs 017 and 018 |
+| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing, letting go held nets around a stuck violation) and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
 | `tb/` | the self-checking testbench and its runs |
