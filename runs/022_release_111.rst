@@ -129,13 +129,17 @@ check                       result on release 1.1.1 (run 022)
                             62.8 ps; the bad case failed
 ``hold-buffers``            3.93%; the bad case failed
 ``vt-share``                2.13% SLVT; the bad case failed
-``scan-sim``                17 of 17 chains
+``scan-sim``                17 of 17 chains; the four bad cases failed
+``reset-sim``               pass in all three cases, both bridge toggles known and 0
+                            after both resets; the three bad cases failed
+``compare-views``           the abstract is release 1.0.1's (510 pins); arcs move at
+                            most +10.9 ps at SS and +9.7 ps at FF (setup of
+                            ``scan_in[16]``); the bad case failed
 ==========================  ==========================================================
 
 The clock report's limits are insertion and skew, which pass with 0.6 ps
 and 3.1 ps to spare; its flop slew column (77.6 ps at SS) has no limit of
-its own. ``scan-sim-bad``, ``reset-sim``, ``reset-sim-bad`` and the views
-comparison are given below as they ended.
+its own. ``layout-eco1: every step passed``.
 
 What is next
 ------------

@@ -104,8 +104,9 @@ On the final netlist the state stays done after a done cycle with
 cut into the command net that `eco/locate.py` finds, does not reach the
 trigger state of release 1.0.1's netlist. And the leaf to which the ECO
 hangs eight new flops reads 73.2 ps of clock slew at TT (limit 60). Timing
-(+10.3 ps setup, +1.8 ps hold), the frozen layout, routing, DRC and the
-layout checks that ran pass. Until release 1.1.1 is signed off, release 1.1
+(+10.3 ps setup, +1.8 ps hold), the frozen layout, routing, DRC, every
+layout check of the project and the views comparison with release 1.0.1
+pass. Until release 1.1.1 is signed off, release 1.1
 stays the signed-off layout with continuous capture, with both defects.
 
 Releases 1.0 and 1.1 (runs 011 and 013) were signed off and carry both
@@ -165,8 +166,8 @@ Open:
   73.2 ps of slew at TT. Next: cut the re-arm into the state logic where
   the mended netlist takes the arm condition, and hang the far new flops
   on other leaves, both in steps outside the frozen scripts ahead of
-  routing; then the sign-off run, the remaining layout checks, the views
-  comparison and the release run.
+  routing; then the sign-off run, the layout checks and the views
+  comparison again on the new layout, and the release run.
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
   015). The grade's constraint set, flow configuration with
   its repair on the extracted layout, sign-off configuration and make
