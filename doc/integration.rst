@@ -478,3 +478,9 @@ neighbours see stays within the 350 ps of the plan; worst port setup is
 +78.0 ps at SS and worst port hold +8.9 ps at FF (``irq``) against that
 edge. The chip integrates release 1.1 in place of release 1.0 with the same
 floorplan entry; only the timing views change, within the moves above.
+
+Release 1.1.1, release 1.1's ECO on release 1.0.1's layout, is laid out
+(run 022) but not signed off: its re-arm does not reach the trigger state
+in the final netlist, and one clock leaf is over the slew limit at TT. Its
+abstract equals release 1.0.1's, so the floorplan entry stays the same when
+it comes. Until then release 1.1 is the release with continuous capture.
