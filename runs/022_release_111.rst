@@ -153,6 +153,9 @@ What is next
   ``net10734``, ``net10505`` and ``net10504`` lie 2.4 to 6.5 um from the four
   far flops, and all but ``net10734`` (30 flops) already hold 32 sinks after
   the ECO, the frozen rule's cap. A trial
-  of that move on the routed layout was stopped at 30% of its first routing
-  pass, when it held 23 GB beside the sign-off run, so its effect is not
-  known.
+  of that move on the routed layout (the four far flops moved to those
+  leaves, the five leaf nets routed again at 4 threads) was stopped once at
+  30% of its first routing pass, when it held 23 GB beside the sign-off
+  run, and again after its second pass: the router, which reworks the
+  whole layout in each pass, read 237 and 149 violations after 90 minutes,
+  so its effect on the slew is not known.
