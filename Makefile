@@ -360,7 +360,7 @@ signoff-run-eco1: eco1-final
 # Release 1.0 and then release 1.1, each with its sign-off run and every project check, each run to its end
 SIGNOFF_STEPS := signoff-run topk-equiv topk-equiv-bad mutant-proof mutant-proof-bad ahb-reset-race ahb-reset-race-bad \
 	$(LAYOUT_CHECKS) \
-	signoff-run-eco1 frame-count-proof frame-count-proof-bad bench-variants bench-variants-bad \
+	signoff-run-eco1 eco1-check-change-bad frame-count-proof frame-count-proof-bad bench-variants bench-variants-bad \
 	$(addsuffix -eco1,$(LAYOUT_CHECKS)) compare-views-eco1 compare-views-eco1-bad
 
 # Each step runs to its end, and the target fails if any step failed. $(1): target, $(2): steps
@@ -407,15 +407,21 @@ ECO1_ENV := ECO1_CHANGE=$(ECO1)/change/change.v ECO1_POINTS=$(ECO1)/change/point
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_SRC)/design.json WORK=$(ECO1)/synth
 
-# The change's own netlist, and the released net that it cuts open
+# The change's own netlist; the released net that it cuts open and the gates that form the same command
+# again; and the patched synthesis with the released netlist's register names, which sign-off's equivalence
+# check reads (eco/align_names.py)
+ECO1_ALIGNED := $(ECO1)/synth/results/1_synth_aligned.v
+
 eco1-change: eco1-synth final
 	@$(ECO1_STAGE) change $(ECO1)/change/points.tcl "" "$(SETTINGS)" eco/change.sv eco/change_synth.tcl eco/locate.py \
-		$(RESULTS)/6_final.v -- \
+		eco/netsim.py eco/align_names.py $(RESULTS)/6_final.v $(ECO1)/synth/results/1_synth.v -- \
 		sh -c 'mkdir -p $(ECO1)/change && \
 		ECO1_CHANGE_OUT=$(ECO1)/change/change.v yosys -q -c eco/change_synth.tcl -l $(ECO1)/change/synth.log > /dev/null && \
+		python3 eco/align_names.py $(RESULTS)/6_final.v $(ECO1)/synth/results/1_synth.v $(ECO1_ALIGNED) \
+			$(ECO1)/change/align_names.rpt && \
 		python3 eco/locate.py --netlist $(RESULTS)/6_final.v --out $(ECO1)/change/points.tcl'
 
-ECO1_PLACE_INPUTS = eco/eco1.tcl flow/setup.tcl flow/flow.sdc $(wildcard constraints/*.sdc) $(ECO1)/change/change.v \
+ECO1_PLACE_INPUTS = eco/eco1.tcl eco/check_change.py eco/netsim.py flow/setup.tcl flow/flow.sdc $(wildcard constraints/*.sdc) $(ECO1)/change/change.v \
 	$(ECO1)/change/points.tcl $(ECO1)/synth/results/1_synth.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef
 
 eco1-place: eco1-change
@@ -424,7 +430,18 @@ eco1-place: eco1-change
 		cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/0_start.sdc && cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/0_start.spef && \
 		rm -f $(ECO1_RESULTS)/5_1_eco1.odb && \
 		$(ECO1_ENV) $(ORFS_ECO1) DONT_USE_CELLS="$$MBD_DONT_USE" run RUN_SCRIPT=eco/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1 && \
-		test -f $(ECO1_RESULTS)/5_1_eco1.odb'
+		test -f $(ECO1_RESULTS)/5_1_eco1.odb && \
+		python3 eco/check_change.py $(ECO1_RESULTS)/5_1_eco1.v $(ECO1_ALIGNED) $(ECO1_REPORTS)/eco1_check_change.rpt'
+
+# The check must fail on a patch of the command net alone
+.PHONY: eco1-check-change-bad
+eco1-check-change-bad: eco1-place
+	@if python3 eco/check_change.py $(ECO1_RESULTS)/5_1_eco1.v $(ECO1_ALIGNED) $(ECO1_REPORTS)/eco1_check_change_bad.rpt \
+		--undo-pins $(ECO1)/change/points.tcl $(RESULTS)/6_final.v; then \
+		echo "eco1-check-change-bad: the command net alone passed" >&2; exit 1; fi
+	@grep -q "u_trigger/state" $(ECO1_REPORTS)/eco1_check_change_bad.rpt || \
+		{ echo "eco1-check-change-bad: failed without a trigger state point" >&2; exit 1; }
+	@echo "eco1-check-change-bad: failed as expected"
 
 # A routing that ends with violations on the ECO's nets (FLW-1201) is followed by eco/eco1_release.py, which lets
 # go the held nets around them, and by one more routing; the first routing's reports are kept as *_first.rpt

@@ -119,6 +119,25 @@ foreach entry $cut {
     dict set bind $out $new
 }
 
+# Gates that form the command a second time from the command gate's inputs (eco/locate.py): their pins on
+# those inputs are tied to the patched command, so that the re-arm reaches every use of the command
+if {![info exists ::eco1::cmd_arm_pins]} {
+    ::eco1::fail "$::env(ECO1_POINTS) does not list the gates that form the command again"
+}
+foreach entry $::eco1::cmd_arm_pins {
+    lassign $entry inst_name pin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [::eco1::db_name $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+        ::eco1::fail "pin $pin of $inst_name, which forms the command again, is not in the released database"
+    }
+    $iterm disconnect
+    $iterm connect [dict get $bind cmd_arm_n_out]
+}
+utl::info FLW 1219 "ECO1: [llength $::eco1::cmd_arm_pins] pins of gates that form the command again tied to the patched command"
+
 # The change's cells. Its flops become scan flops named after the patched RTL's registers.
 set text [read [set channel [open $::env(ECO1_CHANGE)]]]
 close $channel
@@ -727,3 +746,5 @@ puts $summary "nets routed again  [dict size $touched] ($changed changed, [lleng
 close $summary
 puts [exec cat $::eco1::reports/eco1_change.rpt]
 write_db $::env(RESULTS_DIR)/5_1_eco1.odb
+# The netlist for eco/check_change.py, which compares it with the patched synthesis before routing
+write_verilog $::env(RESULTS_DIR)/5_1_eco1.v

@@ -6,9 +6,10 @@ patience = 4
 [vars]
 work = "build/mbd_eco1"
 
-# Equivalence is against the patched RTL's own synthesis
+# Equivalence is against the patched RTL's own synthesis, with the released netlist's register names
+# (eco/align_names.py): synthesis groups an array's flops into words differently from run to run
 [files]
-synth = "$work/synth/results/1_synth.v"
+synth = "$work/synth/results/1_synth_aligned.v"
 odb = "$work/results/6_final.odb"
 gds = "$work/results/6_final.gds"
 
