@@ -474,17 +474,22 @@ dict for {name inst} $::eco1::registers {
     dict set leaves [$clock_net getName] [list $clock_net $sinks $late]
 }
 set clock_report [open $::eco1::reports/eco1_clock.rpt w]
-set leaf_taken {}
+set ::eco1::leaf_taken {}
 set ::eco1::leaf_of {}
-foreach flop $new_flops {
+set ::eco1::leaves $leaves
+
+# Hangs a flop on the leaf with room whose nearest sink, new flops included, is nearest to it, leaving out the
+# leaves in `barred`
+proc ::eco1::hang {flop barred report} {
     lassign [::eco1::center $flop] fx fy
     set best {}
-    dict for {name leaf} $leaves {
+    dict for {name leaf} $::eco1::leaves {
         lassign $leaf clock_net sinks late
-        set taken [expr {[dict exists $leaf_taken $name] ? [dict get $leaf_taken $name] : 0}]
+        if {$name in $barred} continue
+        set taken [expr {[dict exists $::eco1::leaf_taken $name] ? [dict get $::eco1::leaf_taken $name] : 0}]
         if {$sinks + $taken >= 32} continue
         foreach iterm [$clock_net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal] || [$iterm getInst] eq $flop} continue
             lassign [::eco1::center [$iterm getInst]] x y
             set distance [expr {abs($x - $fx) + abs($y - $fy)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
@@ -502,16 +507,96 @@ foreach flop $new_flops {
     if {$distance > 5000} {
         lassign [::eco1::center $sink] x y
         $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [[$sink getBBox] yMin]
-        ::eco1::place_cells [list $flop] $placement_report 1
+        ::eco1::place_cells [list $flop] $report 1
         lassign [::eco1::center $flop] fx fy
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
     }
     [$flop findITerm CLK] connect $clock_net
-    dict incr leaf_taken $name
+    dict incr ::eco1::leaf_taken $name
     dict set ::eco1::arrival [$flop getName] $late
-    dict set ::eco1::leaf_of [$flop getName] $name
+    dict set ::eco1::leaf_of [$flop getName] [list $name $distance]
+}
+
+# Lets a flop go from its leaf
+proc ::eco1::unhang {flop} {
+    lassign [dict get $::eco1::leaf_of [$flop getName]] name
+    [$flop findITerm CLK] disconnect
+    dict incr ::eco1::leaf_taken $name -1
+    dict unset ::eco1::leaf_of [$flop getName]
+}
+
+# The worst clock-pin slew of a leaf's sinks, at SS on placement parasitics
+proc ::eco1::leaf_slew {clock_net} {
+    set worst 0.0
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+foreach flop $new_flops {
+    ::eco1::hang $flop {} $placement_report
+}
+
+# The leaf's slew: the wire that new flops add to a leaf sets its clock slew, which a stronger driver barely
+# moves. Each leaf that takes new flops is held to the worst clock slew of the leaves that take none, all on
+# the same placement parasitics at SS: those leaves meet the limit at every corner on the routed layout. While
+# a leaf is over, its new flop that stands furthest from the leaf's other sinks goes to the nearest other
+# leaf, and that leaf is barred to it.
+estimate_parasitics -placement
+set ::eco1::slew_bound 0.0
+dict for {name leaf} $leaves {
+    if {![dict exists $::eco1::leaf_taken $name]} {
+        set ::eco1::slew_bound [expr {max($::eco1::slew_bound, [::eco1::leaf_slew [lindex $leaf 0]])}]
+    }
+}
+set barred {}
+for {set round 1} {$round <= 16} {incr round} {
+    set over {}
+    dict for {name count} $::eco1::leaf_taken {
+        if {$count > 0 && [set slew [::eco1::leaf_slew [lindex [dict get $leaves $name] 0]]] > $::eco1::slew_bound} {
+            lappend over [list $name $slew]
+        }
+    }
+    if {![llength $over]} break
+    foreach entry $over {
+        lassign $entry name slew
+        set far {}
+        foreach flop $new_flops {
+            if {[dict exists $::eco1::leaf_of [$flop getName]] && [lindex [dict get $::eco1::leaf_of [$flop getName]] 0] eq $name} {
+                set distance [lindex [dict get $::eco1::leaf_of [$flop getName]] 1]
+                if {$far eq "" || $distance > [lindex $far 0]} {
+                    set far [list $distance $flop]
+                }
+            }
+        }
+        set flop [lindex $far 1]
+        dict lappend barred [$flop getName] $name
+        puts $clock_report [format "leaf %-10s %5.1f ps over the bound %5.1f ps: %s moves to another leaf" $name \
+            $slew $::eco1::slew_bound [::mbd::name $flop]]
+        ::eco1::unhang $flop
+        ::eco1::hang $flop [dict get $barred [$flop getName]] $placement_report
+    }
+    estimate_parasitics -placement
+}
+if {[llength $over]} {
+    ::eco1::fail "clock leaves [join [lmap entry $over {lindex $entry 0}]] stay over the slew bound after 16 rounds"
+}
+foreach flop $new_flops {
+    lassign [dict get $::eco1::leaf_of [$flop getName]] name distance
+    lassign [dict get $leaves $name] clock_net sinks late
     puts $clock_report [format "%-36s leaf %-10s %2d sinks, latest %6.1f ps, %5.1f um away" [::mbd::name $flop] $name \
         $sinks $late [::mbd::um $distance]]
+}
+dict for {name count} $::eco1::leaf_taken {
+    if {$count > 0} {
+        puts $clock_report [format "leaf %-10s %2d new flops, slew %5.1f ps at SS on placement parasitics (bound %5.1f ps)" \
+            $name $count [::eco1::leaf_slew [lindex [dict get $leaves $name] 0]] $::eco1::slew_bound]
+    }
 }
 close $clock_report
 
@@ -549,7 +634,7 @@ foreach iterm [[[$next findITerm SI] getNet] getITerms] {
 proc ::eco1::leaf_run {flops} {
     set by_leaf {}
     foreach flop $flops {
-        dict lappend by_leaf [dict get $::eco1::leaf_of [$flop getName]] $flop
+        dict lappend by_leaf [lindex [dict get $::eco1::leaf_of [$flop getName]] 0] $flop
     }
     set order [lsort -real -decreasing -index 1 [lmap leaf [dict keys $by_leaf] {
         list $leaf [dict get $::eco1::arrival [[lindex [dict get $by_leaf $leaf] 0] getName]]}]]
@@ -635,7 +720,7 @@ foreach hop $hops {
     puts $chain_report [format "  %-40s -> %-40s %6.1f ps" $from $to $late]
 }
 close $chain_report
-utl::info FLW 1214 "ECO1: [llength $new_flops] flops on [dict size $leaf_taken] clock leaves, in the chain ahead of [::mbd::name $next]"
+utl::info FLW 1214 "ECO1: [llength $new_flops] flops on [llength [lmap {name count} $::eco1::leaf_taken {expr {$count > 0 ? $name : [continue]}}]] clock leaves, in the chain ahead of [::mbd::name $next]"
 
 # Repair of the new paths on placement parasitics, with the plan's ECO margins of 8 ps setup and 5 ps hold.
 # Released nets are held, so the repairs can only size cells and buffer new nets. A released cell that a
