@@ -40,6 +40,24 @@ flow_1100mhz_job=$!
     > build/ci/ahb_reset_race.log 2>&1 &
 ahb_reset_race_job=$!
 
+# The ECO's netlist scripts, after the jobs above (they read release 1.0's synthesis and the patched copy):
+# the patched synthesis's register names aligned with release 1.0's, the arm command and the gates that
+# form it again found in release 1.0's synthesis, and the change check passing on the patched synthesis and
+# failing on a netlist without the change
+eco_scripts() {
+    make --no-print-directory -o eco1-src eco1-synth && \
+    python3 eco/align_names.py build/mbd/results/1_synth.v build/mbd_eco1/synth/results/1_synth.v \
+        build/ci/aligned.v build/ci/align_names.rpt && \
+    python3 eco/locate.py --netlist build/mbd/results/1_synth.v --out build/ci/points.tcl && \
+    grep -q "cmd_arm_pins {{" build/ci/points.tcl && \
+    python3 eco/check_change.py build/mbd_eco1/synth/results/1_synth.v build/ci/aligned.v build/ci/check_change.rpt && \
+    if python3 eco/check_change.py build/mbd/results/1_synth.v build/ci/aligned.v build/ci/check_change_bad.rpt; then
+        echo "check_change: a netlist without the change passed"; false
+    else
+        echo "check_change: failed as expected on a netlist without the change"
+    fi
+}
+
 passed=0
 failed=0
 wait $function_job
@@ -55,7 +73,15 @@ flow_1100mhz_status=$?
 wait $ahb_reset_race_job
 ahb_reset_race_status=$?
 
-for step in function function_eco1 flow function_1100mhz flow_1100mhz ahb_reset_race; do
+if [ "$function_eco1_status" -eq 0 ] && [ "$flow_status" -eq 0 ]; then
+    eco_scripts > build/ci/eco_scripts.log 2>&1
+    eco_scripts_status=$?
+else
+    echo "not run: the patched copy or release 1.0's synthesis failed" > build/ci/eco_scripts.log
+    eco_scripts_status=1
+fi
+
+for step in function function_eco1 flow function_1100mhz flow_1100mhz ahb_reset_race eco_scripts; do
     status_name=${step}_status
     echo "== $step"
     tail -n 25 build/ci/$step.log
