@@ -525,7 +525,7 @@ proc ::eco1::unhang {flop} {
     dict unset ::eco1::leaf_of [$flop getName]
 }
 
-# The worst clock-pin slew of a leaf's sinks, at SS on placement parasitics
+# The worst clock-pin slew of a leaf's sinks, at SS on the parasitics loaded
 proc ::eco1::leaf_slew {clock_net} {
     set worst 0.0
     foreach iterm [$clock_net getITerms] {
@@ -538,27 +538,41 @@ proc ::eco1::leaf_slew {clock_net} {
     return $worst
 }
 
+# A leaf's slew on the routed layout once it takes new flops, foreseen from its routed slew (the released
+# parasitics) scaled by its slew on placement parasitics with the new flops over that without them
+proc ::eco1::foreseen_slew {name} {
+    set clock_net [lindex [dict get $::eco1::leaves $name] 0]
+    set before [dict get $::eco1::estimated $name]
+    return [expr {$before > 0.0 ? [dict get $::eco1::routed $name] * [::eco1::leaf_slew $clock_net] / $before : 1e9}]
+}
+
+# Routed slews first, from the released parasitics; the worst of them meets the limit at every corner
+set ::eco1::routed {}
+set ::eco1::slew_bound 0.0
+dict for {name leaf} $leaves {
+    dict set ::eco1::routed $name [set slew [::eco1::leaf_slew [lindex $leaf 0]]]
+    set ::eco1::slew_bound [expr {max($::eco1::slew_bound, $slew)}]
+}
+estimate_parasitics -placement
+set ::eco1::estimated {}
+dict for {name leaf} $leaves {
+    dict set ::eco1::estimated $name [::eco1::leaf_slew [lindex $leaf 0]]
+}
+
 foreach flop $new_flops {
     ::eco1::hang $flop {} $placement_report
 }
 
 # The leaf's slew: the wire that new flops add to a leaf sets its clock slew, which a stronger driver barely
-# moves. Each leaf that takes new flops is held to the worst clock slew of the leaves that take none, all on
-# the same placement parasitics at SS: those leaves meet the limit at every corner on the routed layout. While
-# a leaf is over, its new flop that stands furthest from the leaf's other sinks goes to the nearest other
-# leaf, and that leaf is barred to it.
+# moves. Each leaf that takes new flops is held, by its foreseen slew at SS, to the worst routed slew of the
+# released leaves, which meets the limit at every corner. While a leaf is over, its new flop that stands
+# furthest from the leaf's other sinks goes to the nearest other leaf, and that leaf is barred to it.
 estimate_parasitics -placement
-set ::eco1::slew_bound 0.0
-dict for {name leaf} $leaves {
-    if {![dict exists $::eco1::leaf_taken $name]} {
-        set ::eco1::slew_bound [expr {max($::eco1::slew_bound, [::eco1::leaf_slew [lindex $leaf 0]])}]
-    }
-}
 set barred {}
 for {set round 1} {$round <= 16} {incr round} {
     set over {}
     dict for {name count} $::eco1::leaf_taken {
-        if {$count > 0 && [set slew [::eco1::leaf_slew [lindex [dict get $leaves $name] 0]]] > $::eco1::slew_bound} {
+        if {$count > 0 && [set slew [::eco1::foreseen_slew $name]] > $::eco1::slew_bound} {
             lappend over [list $name $slew]
         }
     }
@@ -576,7 +590,7 @@ for {set round 1} {$round <= 16} {incr round} {
         }
         set flop [lindex $far 1]
         dict lappend barred [$flop getName] $name
-        puts $clock_report [format "leaf %-10s %5.1f ps over the bound %5.1f ps: %s moves to another leaf" $name \
+        puts $clock_report [format "leaf %-10s %5.1f ps foreseen, over the bound %5.1f ps: %s moves to another leaf" $name \
             $slew $::eco1::slew_bound [::mbd::name $flop]]
         ::eco1::unhang $flop
         ::eco1::hang $flop [dict get $barred [$flop getName]] $placement_report
@@ -594,8 +608,9 @@ foreach flop $new_flops {
 }
 dict for {name count} $::eco1::leaf_taken {
     if {$count > 0} {
-        puts $clock_report [format "leaf %-10s %2d new flops, slew %5.1f ps at SS on placement parasitics (bound %5.1f ps)" \
-            $name $count [::eco1::leaf_slew [lindex [dict get $leaves $name] 0]] $::eco1::slew_bound]
+        puts $clock_report [format "leaf %-10s %2d new flops, slew at SS %5.1f ps routed, %5.1f to %5.1f ps on placement parasitics, %5.1f ps foreseen (bound %5.1f ps)" \
+            $name $count [dict get $::eco1::routed $name] [dict get $::eco1::estimated $name] \
+            [::eco1::leaf_slew [lindex [dict get $leaves $name] 0]] [::eco1::foreseen_slew $name] $::eco1::slew_bound]
     }
 }
 close $clock_report
