@@ -37,20 +37,22 @@ mbd_1100mhz,setup_slack_ns,0.003412
 mbd_1100mhz,synth_cells,46854
 mbd_1100mhz,timed_endpoints,32306
 mbd_1100mhz,wire_length_um,447636
+mbd_eco1,bench_checks,60471
 mbd_eco1,bench_cycles,14233
 mbd_eco1,bench_descriptors_per_kcycle,1000
+mbd_eco1,bench_directed_checks,2852
 mbd_eco1,bench_export_beats_per_kcycle,1000
 mbd_eco1,bench_ingest_rows_per_kcycle,1000
-mbd_eco1,cell_area_um2,6892.32
+mbd_eco1,cell_area_um2,6985.31
 mbd_eco1,core_area_um2,38371.2
 mbd_eco1,die_area_um2,39246.2
-mbd_eco1,excepted_endpoints,7010
+mbd_eco1,excepted_endpoints,6991
 mbd_eco1,exceptions,11
-mbd_eco1,hold_slack_ns,0.003127
+mbd_eco1,hold_slack_ns,0.001906
 mbd_eco1,max_delays_ns,3
 mbd_eco1,period_ns,1
-mbd_eco1,power_mw,192.46
-mbd_eco1,setup_slack_ns,0.014417
-mbd_eco1,synth_cells,46854
-mbd_eco1,timed_endpoints,32302
-mbd_eco1,wire_length_um,462544
+mbd_eco1,power_mw,193.681
+mbd_eco1,setup_slack_ns,0.010329
+mbd_eco1,synth_cells,46897
+mbd_eco1,timed_endpoints,32318
+mbd_eco1,wire_length_um,472062
