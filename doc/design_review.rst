@@ -280,26 +280,44 @@ faults that we found while writing the specification and the RTL.
        after two trim swaps.
    * - D13
      - high
-     - Release 1.1's change ORs the re-arm into the CTRL.ARM command net
+     - Release 1.1's change ORed the re-arm into the CTRL.ARM command net
        that ``eco/locate.py`` finds. Release 1.0.1's netlist builds the
-       trigger's next state from that net and, beside it, from one of its
-       inputs (``_16808_``), so on release 1.1.1 the state stays done after
-       a done cycle with ``AUTO_ARM`` set (run 022).
-     - Open: cut the re-arm into the state logic where the mended netlist
-       takes the arm condition, in a step outside the frozen scripts.
-     - Sign-off's gatesim, equiv and rtl checks on release 1.1.1's final
-       netlist: fail (run 022).
+       trigger's next state from that net and, beside it, from the command
+       gate's own inputs in one OR3 (``_67171_``), so on release 1.1.1 the
+       state stayed done after a done cycle with ``AUTO_ARM`` set (run 022).
+       The same run's equivalence check also read 12 bits of
+       ``u_lanes.profile`` as different and 132 ``u_lanes`` registers as
+       unpaired: synthesis grouped that array into 4 words of 12 bits in
+       the released netlist and 2 of 24 in the patched one, so one register
+       name stood for another lane's bit.
+     - ``eco/locate.py`` also lists every gate that reads all the command
+       gate's inputs and depends on them only through the command, and
+       ``eco/eco1.tcl`` ties those pins to the patched command.
+       ``eco/check_change.py`` compares the placed ECO netlist with the
+       patched synthesis on every point that ``AUTO_ARM`` or
+       ``LAST_FRAME`` reaches and stops the stage on a difference.
+       ``eco/align_names.py`` gives the patched synthesis the released
+       register names, which sign-off's equivalence check reads.
+     - ``eco/check_change.py`` on release 1.1.1's placed ECO: 166 points,
+       none differ; on a patch of the command net alone
+       (``eco1-check-change-bad``) ``u_trigger/state[2]`` differs on 182
+       of 4,096 vectors (run 023). Sign-off on release 1.1.1's final layout:
+       gatesim 24 of 24, equiv and rtl 6 of 6 (run 023).
    * - D14
      - medium
-     - The frozen ECO hangs eight new flops on the clk_core leaf
-       ``net10508`` of release 1.0.1's layout, four of them 7 to 19 um from
-       its released sinks; the leaf's wire grows from 66 to 94 um and its
-       clock slew at TT from 40 to 73.2 ps (run 022).
-     - Open: hang the far new flops on other ungated leaves nearby, ahead
-       of routing.
-     - Sign-off's clock slew at TT on release 1.1.1: 73.2 ps against 60
-       (run 022).
-
+     - The ECO hung eight new flops on the clk_core leaf ``net10508`` of
+       release 1.0.1's layout, four of them 7 to 19 um from its released
+       sinks; the leaf's wire grew from 66 to 94 um and its clock slew at
+       TT from 40 to 73.2 ps (run 022).
+     - ``eco/eco1.tcl`` foresees each changed leaf's slew from its routed
+       slew, scaled by its placement estimate with and without the new
+       flops, and holds it to the worst routed slew of the released leaves
+       (59.1 ps at SS); the furthest new flop of a leaf over it goes to the
+       nearest other leaf.
+     - On release 1.1.1 the rule foresaw 79.2 ps for ``net10508`` with
+       eight flops and moved all eight; the 17 changed leaves foresee 30.3
+       to 40.8 ps (run 023). Sign-off's clock check on the final layout:
+       16 of 16, worst slew at TT 57.7 ps on a released leaf (run 023).
 
 Release 1.1
 -----------

@@ -12,9 +12,9 @@ its west edge, the packet pipeline along its south edge, the telemetry DMA on
 its east edge and the AHB-Lite interconnect on its north edge. What the ports
 do is defined in the MBD interface document, and how the block is built in the
 MBD design plan. Figures measured on a layout name their run. Run 021 is the
-latest signed-off layout and the one that release 1.0.1 is made from:
-sign-off reads ``SIGNOFF PASS`` on it, and every one of the project's own
-checks passes. The rules below are those of the mended RTL of releases 1.0.1
+signed-off layout of release 1.0.1 and run 023 that of release 1.1.1, the
+ECO on it: sign-off reads ``SIGNOFF PASS`` on each, and every one of the
+project's own checks passes. The rules below are those of the mended RTL of releases 1.0.1
 and 1.1.1 (the MBD design review, rows D10 and D11).
 
 Outline
@@ -479,8 +479,9 @@ neighbours see stays within the 350 ps of the plan; worst port setup is
 edge. The chip integrates release 1.1 in place of release 1.0 with the same
 floorplan entry; only the timing views change, within the moves above.
 
-Release 1.1.1, release 1.1's ECO on release 1.0.1's layout, is laid out
-(run 022) but not signed off: its re-arm does not reach the trigger state
-in the final netlist, and one clock leaf is over the slew limit at TT. Its
-abstract equals release 1.0.1's, so the floorplan entry stays the same when
-it comes. Until then release 1.1 is the release with continuous capture.
+Release 1.1.1, release 1.1's ECO on release 1.0.1's layout, is signed off
+(run 023) and takes the place of release 1.1. Its abstract equals release
+1.0.1's, so the floorplan entry stays the same; worst port setup is +80.0 ps
+at SS (``exp_ready``) and worst port hold +8.8 ps at FF (``ahb_hrdata[11]``)
+against the neighbours' edge, and clock insertion at SS is 349.4 ps with
+77.0 ps of skew.

@@ -297,8 +297,7 @@ Releases 1.0.1 and 1.1.1
 ------------------------
 
 Releases 1.0.1 and 1.1.1 are releases 1.0 and 1.1 with two defects mended,
-laid out again from the mended RTL. Release 1.0.1 is signed off, and
-release 1.1.1 is laid out but not signed off.
+laid out again from the mended RTL. Both are signed off.
 Nothing changes at the ports, in the registers (``ID.version`` stays 1 and
 2), in the frame or in any latency.
 
@@ -319,7 +318,7 @@ Nothing changes at the ports, in the registers (``ID.version`` stays 1 and
 
 Release 1.1.1 is made, like release 1.1, by the ECO in ``eco/`` on release
 1.0.1's layout, so no ECO script or patch of release 1.1 falls out of use.
-Run 019 records the tests of both mends and how far the layouts got.
+Run 019 records the tests of both mends.
 
 Release 1.0.1's first layout (run 019) missed the clock report's insertion
 and skew. The first global route had detoured one trunk net of the register
@@ -337,22 +336,30 @@ and its clock report reads 347.6 ps of insertion and 77.7 ps of skew at SS
 after two trim swaps. Every project check passed on it. The README's table
 gives its figures, and the run record gives the commits and the steps.
 
-Release 1.1.1 is laid out (run 022) but not signed off. Its held-wire
-routing stops on one spacing marker on release 1.0.1's layout, as in run
-021; a step outside the frozen scripts (``eco/eco1_release.py``) then lets
-go the held nets around the marker, and the frozen routing's second pass
-ends clean. Sign-off fails on that layout for two reasons:
+Release 1.1.1's first layout (run 022) failed sign-off on two faults of the
+ECO itself on release 1.0.1's netlist and layout (the MBD design review,
+rows D13 and D14):
 
-* The re-arm of ``CONFIG.AUTO_ARM`` does not reach the trigger state on the
-  final netlist (gatesim, equivalence and RTL checks; power and drop read the
-  same failed workload run). The change ORs the re-arm into the CTRL.ARM
-  command net, and the mended netlist's state logic also reads one of that
-  net's inputs on its own.
-* The clock leaf to which the frozen ECO hangs eight new flops reads 73.2 ps
-  of slew at TT, over the 60 ps limit; its wire grew from 66 to 94 um.
+* The re-arm of ``CONFIG.AUTO_ARM`` did not reach the trigger state. The
+  change ORed it into the CTRL.ARM command net, and release 1.0.1's netlist
+  also forms the command from that net's inputs inside an OR3 of the state
+  logic. The ECO now ties that gate's pins to the patched command too, and
+  a check compares the placed ECO with the patched synthesis before routing.
+  The equivalence check also read one array's registers as unpaired, since
+  synthesis names them by word and grouped the words differently in the
+  two netlists; it now reads the patched synthesis with the released names.
+* One clock leaf took eight new flops and read 73.2 ps of clock slew at TT
+  (limit 60). The ECO now foresees each changed leaf's slew from its routed
+  slew and holds it to the worst released leaf's, moving flops to other
+  leaves while one is over.
 
-Release 1.1 stays the signed-off layout with continuous capture until
-release 1.1.1 is signed off. Run 022's record gives the figures.
+Run 023 built release 1.1.1 again with both mends: ``SIGNOFF PASS
+mbd_eco1: 29 passed``, setup +10.3 ps at SS and hold +1.9 ps at FF, 278
+cells added and none moved, and every project check passed. Release 1.1.1
+takes the place of release 1.1. The held-wire routing still stops on one
+spacing marker at a VSS via, and ``eco/eco1_release.py`` lets go the held
+nets around it before the second routing, which ends clean. Run 023's
+record gives the figures.
 
 Release 1.2 (1.1 GHz grade)
 ---------------------------

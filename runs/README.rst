@@ -282,3 +282,16 @@ ideal clocks before the clock tree. Records of each run are in this folder.
      - 0
      - 6,984.7
      - 022_release_111.rst
+   * - 023
+     - release 1.1.1 (release 1.1's ECO on release 1.0.1's layout, rebuilt
+       from an empty folder), with the re-arm and leaf-slew mends
+     - ECO placement checked against the patched synthesis; held-wire
+       routing, the held nets around its one stuck marker let go, final;
+       ``SIGNOFF PASS mbd_eco1: 29 passed``
+     - +10.3
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,985.3
+     - 023_release_111.rst

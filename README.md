@@ -11,7 +11,7 @@ the fabric clock.
 The block is hardened flat in ASAP7 at the SS corner (0.63 V, 100 C) on a die
 of 250.614 x 156.600 um, with 22 SRAM macros (18 fakeram_256x64 for the ring
 and the flow log, 4 fakeregfile_128x64 for the sketch). `clk_core` runs at
-1.0 GHz in releases 1.0, 1.0.1 and 1.1 and at 908 ps in release 1.2, the 1.1 GHz
+1.0 GHz in releases 1.0, 1.0.1, 1.1 and 1.1.1 and at 908 ps in release 1.2, the 1.1 GHz
 grade. `clk_fab` runs at 400 MHz.
 
 <img src="doc/layout_101.png" width="560" alt="Release 1.0.1 layout">
@@ -22,52 +22,56 @@ and repair buffers are grey. The ring band of 16 macros fills the
 north-east, the west column holds the ingest, lanes and registers, and the
 south strip holds the topk table, the sketch and log macros and the export.
 
+<img src="doc/layout_111.png" width="560" alt="Release 1.1.1 layout">
+
+Release 1.1.1's final layout from run 023, by the same script: the 278
+cells that its ECO added to release 1.0.1's layout are red.
+
 ## Targets and results
 
 Each figure names the run it comes from. Release 1.0.1 is laid out from
-the mended RTL in run 021 and takes the place of release 1.0 (run 011),
-whose figures stay in that run's record and in the MBD release notes.
-Release 1.1.1 is laid out (run 022) but not signed off, so the release 1.1
-column gives the last signed-off layout with continuous capture, made before
-the two mends; run 022's figures are in its run record.
-Release 1.1 is an ECO on release 1.0's layout, so the rows at the end of the
-table apply to it alone.
+the mended RTL in run 021 and takes the place of release 1.0 (run 011).
+Release 1.1.1, release 1.1's ECO on release 1.0.1's layout, is signed off
+in run 023 and takes the place of release 1.1 (run 013); the figures of
+releases 1.0 and 1.1 stay in their run records and in the MBD release
+notes. Release 1.1.1 is an ECO, so the rows at the end of the table apply
+to it alone.
 
-| target | limit | release 1.0.1 | release 1.1 (run 013, before the mends) | release 1.2 (open) |
+| target | limit | release 1.0.1 | release 1.1.1 | release 1.2 (open) |
 |---|---|---|---|---|
-| standard cells | about 50,000 (the size check allows 75,000) | 47,284 synthesized, 50,781 placed and routed (run 021) | 46,854 in the patched RTL's synthesis, 273 added to the layout (run 013); 46,897 from the mended RTL (run 019) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4); 46,897 from the mended RTL (run 019) |
-| SRAM macros | 22 | 22 (run 021) | 22, none added (run 013) | 22 (run 017) |
+| standard cells | about 50,000 (the size check allows 75,000) | 47,284 synthesized, 50,781 placed and routed (run 021) | 46,897 in the patched RTL's synthesis, 278 added to release 1.0.1's layout (run 023) | 46,854 synthesized, 50,588 placed and routed (run 018, trial 4); 46,897 from the mended RTL (run 019) |
+| SRAM macros | 22 | 22 (run 021) | 22, none added (run 023) | 22 (run 017) |
 | `TOP_ENTRIES` | 16 to 48, nearest 50,000 cells | 32 (run 001) | 32 (run 001) | 32 (run 001) |
-| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +12.0 ps func, +70.2 ps shift (run 021) | +14.4 ps (run 013) | +13.1 ps func (run 018, trial 4); +3.4 ps in run 017 |
-| hold at SS and FF | >= 0 | +1.3 ps at FF (run 021) | +3.1 ps at FF (run 013) | +0.6 ps at FF on `scan_in[9]` (run 018, trial 4); -4.4 ps in run 017 |
-| rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 021) | 1,000 and 1,000 (run 013) | 1,000 and 1,000 at 908 ps (run 017) |
-| export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 021) | 1,000 (run 013) | 1,000 (run 017) |
-| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 021) | 5 and 4 cycles, bench (run 013) | 5 and 4 cycles, bench at 908 ps (run 017) |
-| bench | pass | 16 of 16 items, workload run 6,343 cycles, with the row order test; the bridge's reset bench, 14,664 scenarios (run 021) | 16 of 16 items, workload run 14,233 cycles (run 013) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
-| coverage | 90% of lines and branches | 99.7% and 99.6% (run 021) | 99.7% and 99.7% (run 013) | 99.7% and 99.7% (run 017) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (run 021); the export's survivor is proved never to reach a port, and the other is caught by the four-state reset simulation | 100% and 95%, the same survivor (run 013) | 100% and 95%, the same survivor (run 017) |
-| outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 54.0% cell utilization at the end (run 021) | 1.600:1, release 1.0's outline (run 013) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
-| SLVT share | at most 25% of cells | 2.14% (run 021) | 2.03% (run 013) | 2.68% (run 018, trial 4) |
-| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 347.6 and 77.7 ps, at FF 239.2 and 63.2 ps (run 021) | 346.6 and 75.8 ps, at FF 236.5 and 57.0 ps (run 013) | 343.8 and 72.3 ps, at FF 236.7 and 55.7 ps (run 018, trial 4) |
-| port registers at SS | 300 to 350 ps | 304.2 to 339.8 ps (run 021) | 308.8 to 342.5 ps (run 013) | 302.4 to 330.6 ps (run 018, trial 4) |
-| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 47.5 ps (run 021) | 43.6 ps (run 013) | 42.2 ps (run 018, trial 4) |
-| port paths against the neighbours' 350 ps | >= 0 | setup +78.4 ps at SS on `exp_ready`, hold +8.8 ps at FF on `ahb_hrdata[11]` (run 021) | setup +78.0 ps at SS, hold +8.9 ps at FF on `irq` (run 013) | setup +30.8 ps at SS on `dsc_len[13]`, hold +5.1 ps at FF on `exp_data[47]` (run 018, trial 4) |
-| hold-buffer area | under 10% of cell area | 3.95% (run 021) | 3.46% (run 013) | 3.09% (run 018, trial 4) |
-| clock slew at TT | 60 ps on clock pins | 57.7 ps (run 021) | 58.1 ps (run 013) | 51.0 ps (run 018, trial 4) |
-| signal slew | 320 ps | no pin over, worst 292.1 ps at FF (run 021) | sign-off passed (run 013) | no pin over, worst 296.4 ps at FF (run 018, trial 4) |
-| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 021) | 1.18% (run 013) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (runs 017 and 018) |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 021) | 0, 0, sign-off passed (run 013) | 0, 0, clean (run 018, trial 4) |
-| scan shift | every chain | 17 of 17 chains (run 021) | 17 of 17 chains, the new flops in one chain of 467 (run 013) | 17 of 17 chains (run 018, trial 4) |
-| reset to known outputs | both resets, and each alone | pass, and both toggles of the AHB bridge are known and 0 after both resets (run 021) | pass (run 013) | pass (run 018, trial 4) |
-| boundary models against flat timing | within 5 ps | within 2.6 ps at SS and FF (run 021) | pass (run 013) | within 5 ps (run 018, trial 4) |
-| power at TT, workload run | estimate, no limit | 193.4 mW, 174.8 mW of it in the macros (run 021) | 192.5 mW (run 013) | 209.6 mW (run 017) |
-| final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items (run 013) | 6 of 6 items (run 017) |
-| bad register files caught by the bench | every one | not applicable | 10 of 10 (run 013) | 10 of 10 at 908 ps (run 018, working tree) |
-| `LAST_FRAME` count wrap | proved from any start value | not applicable | proved, the saturating bad count fails (run 013) | not applicable (release 1.1's proof holds for its RTL) |
-| cells added to the released layout | at most 418 | not applicable | 273 (run 013) | not applicable |
-| released cells moved or removed | 0 | not applicable | 0 and 0 (run 013) | not applicable |
-| nets routed again | at most 1,558 (3%) | not applicable | 413 (run 013) | not applicable |
-| abstract against release 1.0 | the same | not applicable | the same, 510 pins; arcs move at most +9.7 ps at SS and -8.3 ps at FF (run 013) | the same as the working tree's release 1.1 views, 510 pins; arcs move at most -193.4 ps (a scan output's transition) at SS and -54.3 ps at FF (run 018, trial 4) |
+| setup at SS | >= 0 at the release's `clk_core` period (1.0 ns, 908 ps in 1.2) | +12.0 ps func, +70.2 ps shift (run 021) | +10.3 ps func, +42.0 ps shift (run 023) | +13.1 ps func (run 018, trial 4); +3.4 ps in run 017 |
+| hold at SS and FF | >= 0 | +1.3 ps at FF (run 021) | +1.9 ps at FF (run 023) | +0.6 ps at FF on `scan_in[9]` (run 018, trial 4); -4.4 ps in run 017 |
+| rows and descriptors taken | 1,000 of each per 1,000 cycles | 1,000 and 1,000 (run 021) | 1,000 and 1,000 (run 023) | 1,000 and 1,000 at 908 ps (run 017) |
+| export throughput | near 1,000 beats per 1,000 cycles | 1,000 (run 021) | 1,000 (run 023) | 1,000 (run 017) |
+| trigger decision and descriptor latency | within 5 cycles | 5 and 4 cycles at the ports, bench (run 021) | bench items passed, 16 of 16 (run 023) | 5 and 4 cycles, bench at 908 ps (run 017) |
+| bench | pass | 16 of 16 items, workload run 6,343 cycles, with the row order test; the bridge's reset bench, 14,664 scenarios (run 021) | 16 of 16 items, workload run 14,233 cycles (run 023) | 16 of 16 items at 908 ps, workload run 14,230 cycles (run 017); seeds 101 to 108 pass (run 015) |
+| coverage | 90% of lines and branches | 99.7% and 99.6% (run 021) | 99.7% and 99.65% (run 023) | 99.7% and 99.7% (run 017) |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (run 021); the export's survivor is proved never to reach a port, and the other is caught by the four-state reset simulation | 96.7% and 95%, the same two survivors (run 023) | 100% and 95%, the same survivor (run 017) |
+| outline | 1.6:1, die fixed at the RTL freeze | 1.600:1, 39,246 um2, 54.0% cell utilization at the end (run 021) | 1.600:1, release 1.0.1's outline, 54.1% cell utilization (run 023) | 1.600:1, release 1.0's outline, pins and pin order (run 017) |
+| SLVT share | at most 25% of cells | 2.14% (run 021) | 2.13% (run 023) | 2.68% (run 018, trial 4) |
+| `clk_core` insertion and skew at SS | 350 ps and 80 ps | 347.6 and 77.7 ps, at FF 239.2 and 63.2 ps (run 021) | 349.4 and 77.0 ps, at FF 240.7 and 62.8 ps (run 023) | 343.8 and 72.3 ps, at FF 236.7 and 55.7 ps (run 018, trial 4) |
+| port registers at SS | 300 to 350 ps | 304.2 to 339.8 ps (run 021) | 306.4 to 341.7 ps (run 023) | 302.4 to 330.6 ps (run 018, trial 4) |
+| SRAM clock lead at SS | 35 to 50 ps ahead of the flop mean | 47.5 ps (run 021) | 47.6 ps (run 023) | 42.2 ps (run 018, trial 4) |
+| port paths against the neighbours' 350 ps | >= 0 | setup +78.4 ps at SS on `exp_ready`, hold +8.8 ps at FF on `ahb_hrdata[11]` (run 021) | setup +80.0 ps at SS on `exp_ready`, hold +8.8 ps at FF on `ahb_hrdata[11]` (run 023) | setup +30.8 ps at SS on `dsc_len[13]`, hold +5.1 ps at FF on `exp_data[47]` (run 018, trial 4) |
+| hold-buffer area | under 10% of cell area | 3.95% (run 021) | 3.93% (run 023) | 3.09% (run 018, trial 4) |
+| clock slew at TT | 60 ps on clock pins | 57.7 ps (run 021) | 57.7 ps, a released leaf; every leaf with new flops is below it (run 023) | 51.0 ps (run 018, trial 4) |
+| signal slew | 320 ps | no pin over, worst 292.1 ps at FF (run 021) | sign-off passed (run 023) | no pin over, worst 296.4 ps at FF (run 018, trial 4) |
+| static IR drop | 2% per rail | 1.13% VDD, 1.18% VSS (run 021) | 1.18% (run 023) | 1.24% VDD, 1.29% VSS at 5.5 and 3.3 mW a macro (runs 017 and 018) |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0, clean (run 021) | 0, 0, clean (run 023) | 0, 0, clean (run 018, trial 4) |
+| scan shift | every chain | 17 of 17 chains (run 021) | 17 of 17 chains, the new flops in one chain of 466 (run 023) | 17 of 17 chains (run 018, trial 4) |
+| reset to known outputs | both resets, and each alone | pass, and both toggles of the AHB bridge are known and 0 after both resets (run 021) | pass in all three cases, both toggles of the AHB bridge known and 0 after both resets (run 023) | pass (run 018, trial 4) |
+| boundary models against flat timing | within 5 ps | within 2.6 ps at SS and FF (run 021) | every port group within 5 ps at SS and FF (run 023) | within 5 ps (run 018, trial 4) |
+| power at TT, workload run | estimate, no limit | 193.4 mW, 174.8 mW of it in the macros (run 021) | 193.7 mW, 174.8 mW of it in the macros (run 023) | 209.6 mW (run 017) |
+| final netlist against the patched RTL's synthesis | equivalent | not applicable | 6 of 6 items, against that synthesis with the released register names (run 023) | 6 of 6 items (run 017) |
+| bad register files caught by the bench | every one | not applicable | 10 of 10 (run 023) | 10 of 10 at 908 ps (run 018, working tree) |
+| `LAST_FRAME` count wrap | proved from any start value | not applicable | proved, the saturating bad count fails (run 023) | not applicable (release 1.1's proof holds for its RTL) |
+| cells added to the released layout | at most 418 | not applicable | 278 (run 023) | not applicable |
+| released cells moved or removed | 0 | not applicable | 0 and 0 (run 023) | not applicable |
+| nets routed again | at most 1,558 (3%) | not applicable | 621 (run 023) | not applicable |
+| abstract against the earlier release | the same | not applicable | release 1.0.1's, 510 pins; arcs move at most +12.6 ps at SS (a scan output) and +8.5 ps at FF (run 023) | the same as the working tree's release 1.1 views, 510 pins; arcs move at most -193.4 ps (a scan output's transition) at SS and -54.3 ps at FF (run 018, trial 4) |
 
 ## Status
 
@@ -92,25 +96,29 @@ levels, faults`, with the record compared (21 of 21 figures). The clock report's
 MBD design review, row D12); it is mended in the global-route stage and
 reads 347.6 ps and 77.7 ps at SS here.
 
-**Release 1.1.1** is open and not signed off. Its ECO (`make eco1`, the
-frozen scripts in `eco/`) now routes on release 1.0.1's layout (run 022, at
-commit dcea778): the frozen held-wire routing stops on one spacing marker,
-as in run 021, `eco/eco1_release.py` lets go the 142 held nets around it,
-and the frozen routing's second pass clears every violation. `signoff run
-signoff/mbd_eco1.toml --record` on that layout reads `SIGNOFF FAIL
-mbd_eco1: 23 passed; failed: gatesim, equiv, rtl, power, ir; open: clocks`.
-On the final netlist the state stays done after a done cycle with
-`CONFIG.AUTO_ARM` set, where the patched RTL re-arms: the change's re-arm,
-cut into the command net that `eco/locate.py` finds, does not reach the
-trigger state of release 1.0.1's netlist. And the leaf to which the ECO
-hangs eight new flops reads 73.2 ps of clock slew at TT (limit 60). Timing
-(+10.3 ps setup, +1.8 ps hold), the frozen layout, routing, DRC, every
-layout check of the project and the views comparison with release 1.0.1
-pass. Until release 1.1.1 is signed off, release 1.1
-stays the signed-off layout with continuous capture, with both defects.
+**Release 1.1.1** is signed off. It is release 1.1's ECO (`make eco1`,
+the scripts in `eco/`) on release 1.0.1's layout, with two mends of the
+ECO itself (the MBD design review, rows D13 and D14): the re-arm reaches
+every gate that forms the CTRL.ARM command, checked against the patched
+synthesis before routing, and the new flops' clock leaves are held to the
+released leaves' worst slew. The sign-off run's equivalence check reads the
+patched synthesis with the released netlist's register names. It is declared
+on run 023: release 1.0.1's layout rebuilt from an empty folder at
+c37114f (run 021's layout again), the ECO built at 1382075, and `signoff
+run signoff/mbd_eco1.toml --record` there reads `SIGNOFF PASS mbd_eco1: 29
+passed`, with the record committed at cf0eb82. `signoff run
+signoff/mbd_eco1.toml --release` on that layout at cf0eb82 reads `SIGNOFF
+PASS mbd_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`, with the record compared (21 of 21 figures). Every release 1.1.1
+step of `make signoff` (the layout checks, the change check's bad case,
+the frame-count proof, the bench variants and the views compared with
+release 1.0.1's) passed with its bad cases at cf0eb82. Release 1.0.1's own
+steps were not run again on the rebuilt layout, whose figures repeat run
+021's. Release 1.1.1 takes
+the place of release 1.1.
 
 Releases 1.0 and 1.1 (runs 011 and 013) were signed off and carry both
-defects. Release 1.0.1 takes the place of release 1.0.
+defects. Releases 1.0.1 and 1.1.1 take their places.
 
 **Release 1.2**, the 1.1 GHz grade, is open and not signed off. Its flow now
 repairs the routed layout on extracted parasitics and routes it again
@@ -127,7 +135,7 @@ slack` with setup +3.4 ps and hold -4.4 ps at FF. The 1.2 column gives
 trial 4's figures where it measured them and run 017's elsewhere; both ran
 on the RTL before the two mends.
 
-`signoff/pending` lists release 1.1.1's misses of run 022. Only `SIGNOFF PASS` from the machine's `signoff` command signs
+`signoff/pending` is empty. Only `SIGNOFF PASS` from the machine's `signoff` command signs
 a release off.
 
 ## Closed and open
@@ -149,6 +157,12 @@ Closed:
   test that fails on the RTL before it (run 019).
 - Release 1.0.1, the mended RTL laid out with the clock mends of row D12
   (run 021), with its sign-off run, release run and every project check.
+- Release 1.1.1, release 1.1's ECO on release 1.0.1's layout, with the
+  re-arm cut into every gate that forms the arm command, a check of the
+  placed ECO against the patched synthesis, the patched synthesis's register
+  names aligned for the equivalence check, and the new flops' leaves held to
+  the released leaves' slew (rows D13 and D14, run 023), with its sign-off
+  run, release run and every project check.
 - The size check against the specification's 50,000 cells (a bar of 75,000):
   47,284, 46,897 and 46,897 synthesized cells for releases 1.0 and 1.1 and
   the grade on the mended RTL, with the lock check passed (run 019).
@@ -159,15 +173,6 @@ Closed:
 
 Open:
 
-- Release 1.1.1, the ECO on release 1.0.1's layout. It routes (run 022),
-  and its sign-off run fails: the change's re-arm does not reach the
-  trigger state of release 1.0.1's netlist (gatesim, equivalence, RTL,
-  power and drop), and one clock leaf loaded with eight new flops reads
-  73.2 ps of slew at TT. Next: cut the re-arm into the state logic where
-  the mended netlist takes the arm condition, and hang the far new flops
-  on other leaves, both in steps outside the frozen scripts ahead of
-  routing; then the sign-off run, the layout checks and the views
-  comparison again on the new layout, and the release run.
 - Release 1.2, the 1.1 GHz grade. The bench runs at any core period (run
   015). The grade's constraint set, flow configuration with
   its repair on the extracted layout, sign-off configuration and make
@@ -184,7 +189,17 @@ of each):
 
 - The clock margins are thin. In release 1.0.1 skew at SS is 77.7 ps of 80
   after the trim stage, insertion 347.6 ps of 350, clock slew 57.7 ps of 60,
-  and hold at FF +1.3 ps (run 021).
+  and hold at FF +1.3 ps (run 021); in release 1.1.1 insertion is 349.4 ps
+  and skew 77.0 ps at SS, and hold at FF +1.9 ps (run 023).
+- Release 1.1.1's held-wire routing still stops on the same M3 spacing
+  marker at one VSS via (runs 021 to 023), and `eco/eco1_release.py` lets go
+  the 142 held nets around it before the second routing, which ends clean.
+- `eco/check_change.py` compares only the points that the change reaches,
+  by random simulation on 4,096 vectors; the whole netlist is proved by
+  sign-off's equivalence check after routing. `eco/locate.py` takes a gate
+  only if it reads every input of the command gate; a gate that formed the
+  command from a deeper mix of them would be missed there and caught by that
+  check before routing.
 - Release 1.0's ECO stage routes the whole layout again (3,011 s in run 011,
   6,268 s in run 021) and is not an incremental ECO.
 - The trim stage moves only the SRAM end of the skew. The late end has no
@@ -241,7 +256,7 @@ of each):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, the grade's lock, design and bench at 908 ps with seeds 101 to 108 (`scripts/bench_seeds`), the AHB bridge's reset bench with its bad cases, and beside them the flows of release 1.0 and of the grade through placement, each with its early sign-off and floorplan checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1, the grade's lock, design and bench at 908 ps with seeds 101 to 108 (`scripts/bench_seeds`), the AHB bridge's reset bench with its bad cases, and beside them the flows of release 1.0 and of the grade through placement, each with its early sign-off and floorplan checks; then the ECO's netlist scripts on release 1.0's synthesis |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into `build/mbd/` (`WORK=` another folder); a stage runs again when its inputs' content changes |
 | `make grt` | global routing, then a direct global route for each trunk clock net that it detoured (`flow/grt_clock.tcl`) |
 | `make eco` | the ECO stage: repair on the extracted routed database and incremental routing; `make final` runs it |
@@ -253,7 +268,7 @@ of each):
 | `make mutant-proof` | the proof that sign-off's surviving mutant of the export (`tag_last` stuck at 1) never reaches a port after a core reset of the minimum length |
 | `make ahb-reset-race` | the AHB bridge and its reset synchronizers in Icarus through resets of either domain, with up to 1 ns on each reset's and toggle's way to its synchronizer and first stages that resolve a cycle late; `ahb-reset-race-bad` runs it on a bridge without each of its two waits |
 | `make eco1-src`, `make eco1-synth` | the patched release 1.1 sources under `build/mbd_eco1/src`, and their synthesis with the frozen flow |
-| `make eco1` | the release 1.1 ECO on release 1.0's final layout: the change's netlist, placement, scan, clock, repair, incremental routing with every kept net held on its released wire (if that routing ends with violations on the ECO's nets, `eco/eco1_release.py` lets go the held nets around them and the routing runs once more), and the frozen final stage, into `build/mbd_eco1/` |
+| `make eco1` | the release 1.1.1 ECO on release 1.0.1's final layout: the change's netlist, the arm command and the gates that form it again (`eco/locate.py`), the patched synthesis with the released register names for the equivalence check (`eco/align_names.py`), placement, scan, clock, repair, incremental routing with every kept net held on its released wire (if that routing ends with violations on the ECO's nets, `eco/eco1_release.py` lets go the held nets around them and the routing runs once more), and the frozen final stage, into `build/mbd_eco1/`; the placement stage fails if the placed ECO differs from the patched synthesis where the change reaches (`eco/check_change.py`, bad case `make eco1-check-change-bad`) or a clock leaf with new flops foresees more slew than the worst released leaf |
 | `make frame-count-proof`, `make bench-variants` | the proof of `LAST_FRAME`'s count from any start value, and the release 1.1 bench against ten bad register files |
 | `make clock-report-eco1` ... `make compare-views-eco1` | each layout check of release 1.0 on the ECO's layout (target name with `-eco1`), and its views against release 1.0's |
 | `make signoff` | release 1.0's flow to GDS, its sign-off run, views and project checks (topk equivalence, mutant proof, the bridge's reset bench, port timing, boundary models, clock report, hold-buffer and SLVT shares, floorplan, scan shift, four-state reset), then release 1.1's ECO, sign-off run, proofs, bench variants and the same checks on its layout, each with its bad cases |
@@ -275,8 +290,8 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module.
 
 | folder | contents |
 |---|---|
-| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0, 1.1 and 1.0.1, of release 1.1.1's layout of run 022 (not signed off) and of the grade's runs 017 and 018 |
-| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder, the ECO scripts (placement, holding kept wires, routing, letting go held nets around a stuck violation) and the frame-count proof |
+| `doc/` | the interface specification, the design plan, the review table, the integration notes, the release notes and the layout pictures of releases 1.0, 1.1 and 1.0.1, of release 1.1.1's layout of run 023 and of the grade's runs 017 and 018 |
+| `eco/` | release 1.1: the RTL, model and bench patches, the change's own RTL, its synthesis script, the net finder with its netlist simulator, the register-name alignment, the check of the placed ECO, the ECO scripts (placement, holding kept wires, routing, letting go held nets around a stuck violation) and the frame-count proof |
 | `rtl/` | the synthesizable SystemVerilog, one module per file |
 | `model/` | the reference model and the behavioural models of the two SRAM macros |
 | `tb/` | the self-checking testbench and its runs |
