@@ -150,4 +150,6 @@ CI
 --
 
 A fresh clone of 1382075 ran ``.ci/run`` with an empty home folder and
-passed 7 of 7 in 958 s, with the new ``eco_scripts`` job.
+passed 7 of 7 in 958 s, with the new ``eco_scripts`` job, and a fresh
+clone of 31c7d05, whose later commits change only the record, the pending
+list and documents, passed 7 of 7 in 1,052 s.
